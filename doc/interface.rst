@@ -83,7 +83,8 @@ step (the strobe in cycle t, the code in cycle t + 12 at the latest).
 ``gainL_update`` is 1 for exactly one cycle, the first cycle in which a changed
 ``gainL_code`` is driven, and codes change at most once in 16 cycles. During
 and after a core reset the code of every chain is the default
-GAIN_TABLE[INIT_INDEX], which is 48.
+GAIN_TABLE[INIT_INDEX], which is 48, and ``gainL_update`` is 0 in reset and
+does not pulse for the return to the default.
 
 2.4 Results
 -----------

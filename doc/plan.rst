@@ -92,6 +92,11 @@ that took no clip step in the window. With e = TARGET - L(P_c(w)) as a signed
 number, no step is taken when abs(e) <= DEADBAND. Otherwise the step is
 s = sign(e) * min(floor(abs(e) / 4), MAX_STEP), and g_c = min(max(g_c + s, 0), 31).
 
+The code is looked up in the table when the index is set, by a step, by the
+return to LISTEN or by a reset. A table write therefore takes effect at the
+next index change of a chain that uses the entry, and an index change between
+two entries that hold the same code changes no code.
+
 A chain is said to step in window w when a clip or power step of that window
 changes its index. The new code reaches ``gainL_code`` at most 12 cycles after
 the strobe of the triggering sample, and ``gainL_update`` pulses in the cycle
@@ -141,7 +146,8 @@ is decremented. The window whose end brings it to zero is the last of HOLD.
 Its last sample triggers the return to LISTEN, which sets every g_c to
 INIT_INDEX.
 
-A search request that finds the lane busy (waiting or searching) is discarded,
+SEARCH_OFFSET, the angle and the settled gains are taken at the lock, and
+FP_RATIO when the search ends. A search request that finds the lane busy (waiting or searching) is discarded,
 and the link's MISSED count advances.
 
 2.6 CFO angle
@@ -172,10 +178,12 @@ until sample B + 4E + 254 is buffered, then runs 16 passes. Pass p = 4b + c
 (batch b from 0 to 3, chain c from 0 to 3) replays the E + 255 samples
 B + Eb + j, j = 0 to E + 254, of chain c.
 
-Derotation. The phase step is sigma = -4 * theta modulo 2^24, with theta read
-as signed, and the phase of replay cycle j of every pass is
-phi_j = j * sigma modulo 2^24. The phase restarts at every pass, which changes
-only a common phase of each hypothesis. With p = phi_j[23:14], k = p[7:0] and
+Derotation. Because C(w) takes the lag-64 product, theta is 64 times the
+offset's phase advance per sample. The phase step is therefore
+sigma = 4 * theta modulo 2^24, with theta read as signed, and the phase of
+replay cycle j of every pass is phi_j = j * sigma modulo 2^24. The rotation
+below multiplies by exp(-j phi), which removes the offset. The phase restarts
+at every pass, which changes only a common phase of each hypothesis. With p = phi_j[23:14], k = p[7:0] and
 T the quarter-wave table T[k] = round(2048 * sin(pi k / 512)) for k = 0 to 256,
 the sine and cosine are
 
@@ -239,4 +247,139 @@ the link's DROP count advances. A search never waits for the slot.
 
 The reference model (model/lovage_model_pkg.sv) implements sections 2.1 to 2.10
 at sample level and serves as the testbench's scoreboard.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Their targets are given in the
+following table.
+
+============  ==========  ==========  ===========  ===========
+Clock         Functional  Shift       Setup        Hold
+              period      period      uncertainty  uncertainty
+============  ==========  ==========  ===========  ===========
+clk_core      0.625 ns    10 ns       20 ps        8 ps
+clk_fabric    2.5 ns      10 ns       75 ps        8 ps
+============  ==========  ==========  ===========  ===========
+
+Setup is signed off at SS, 0.63 V, 100 C with 5% on-chip variation, and hold at
+SS and FF. The sign-off modes are ``func`` and ``shift``. In ``shift``,
+``scan_en`` and ``test_mode`` are 1 and both clock ports carry the 100 MHz
+tester clock.
+
+3.2 Resets
+----------
+
+Each reset is asserted asynchronously at its synchronizer and released through
+three stages into clk_core or two into clk_fabric. Two ordinary flops follow
+each synchronizer, so that the internal reset also asserts on a clock edge and
+is timed like any other path. Every other flop takes the internal reset
+synchronously, because ASAP7 has no scan flop with an asynchronous clear, and
+every clock-gate enable is forced on while its domain's reset is asserted. The
+synchronizer flops are the only flops with an asynchronous clear. They are left
+off the scan chains and bypassed by ``test_mode``.
+
+The internal core reset releases 5 to 6 core cycles (at most 3.75 ns) after
+``rst_core_n`` rises, and the core-in-reset flag releases 3 to 5 fabric cycles
+(at least 7.5 ns) after it, so the flag always clears after the core. The
+minimum reset length of 10 ns (16 core and 4 fabric cycles) covers the
+synchronizers, the two delay stages and the flag's four fabric stages, and
+leaves the register crossing's four-phase handshake time to return to idle on
+both sides.
+
+3.3 Crossings
+-------------
+
+The crossings are listed in the following table. Each is bounded by
+``set_max_delay -ignore_clock_latency`` at one period of the receiving clock,
+and no clock group or blanket false path is used.
+
+===========================  ==================  ==========================================
+Crossing                     Direction           Scheme
+===========================  ==================  ==========================================
+Register request             fabric to core      Level request, two-stage synchronizer
+Held address, write, data    fabric to core      Held while the request is high
+Register acknowledge         core to fabric      Level acknowledge, two-stage synchronizer
+Held read snapshot           core to fabric      Held while the acknowledge is high
+Core-in-reset flag           reset to fabric     Reset synchronizer, then two flops
+Reset synchronizers          port to each clock  Asynchronous assertion, staged release
+===========================  ==================  ==========================================
+
+4. Units and pipeline
+=====================
+
+4.1 Units
+---------
+
+The RTL has one module per file. SRAMs, clock gates and synchronizers sit
+behind the wrappers ``sample_ram``, ``clock_gate`` and ``sync_cell``. The units
+and their counts are given in the following table.
+
+==================  ==========  ==================================================
+Unit                Count       Function
+==================  ==========  ==================================================
+``link_capture``    3           Input registers, word assemblers, SRAM port
+                                arbiter, lag and replay reads, sample counts
+``link_detector``   3           Window power and clip counts, log power, masked
+                                lag-64 autocorrelation, detection
+``link_agc``        3           Gain indexes and table, LISTEN/HOLD state
+                                machine, lock, search request, gain outputs
+``cfo_estimator``   3           CORDIC angle of every window's autocorrelation
+``search_lane``     3           Sequencer, replay buffer, broadcast copies, sign
+                                chain, metric unit, running sums, overwrite guard
+``derotator``       3           Phase accumulator, sine and cosine, rotation,
+                                rounding and saturation
+``corr_engine``     3 x E       One hypothesis with two 21-bit accumulators
+``peak_select``     3           Top-eight insertion and merge, first path, record,
+                                result slot
+``reg_bus``         1           AHB-Lite slave, register file, crossings,
+                                snapshots
+==================  ==========  ==================================================
+
+4.2 Gain loop
+-------------
+
+The gain loop has 12 cycles from a triggering strobe at ``smpL_valid`` to the
+new code at ``gainL_code``. The planned split is 1 input register, 3 for
+squares and window sums, 2 for the log power and the compare, 2 for the state
+machine and the table read and 1 output register, which leaves 3 cycles in
+reserve.
+
+4.3 Search schedule
+-------------------
+
+A pass takes E + 255 cycles, and the 16 passes run back to back, so the passes
+of a search take 16 (E + 255) cycles, which is 4,592 at E = 32 and 5,104 at
+E = 64. Before them, the search waits for the word of its last sample, which is
+written with the fourth sample of that word, at most three strobes (about 60
+cycles) after the last sample. The replay read, derotation, metric, merge and
+record add a fixed latency of a few tens of cycles. The bound of 5,400 cycles
+from the last sample at ``smpL_data`` to ``resL_valid`` therefore holds at
+E = 64 with about 200 cycles to spare.
+
+The buffer is circular over 1,024 samples. A search holds at most 4E + 255
+samples, while capture runs ahead by about 16 (E + 255) / 20 samples during
+it, so at E = 64 the replayed region stays 1,024 - 511 - 270 = 243 samples
+clear of the write pointer. The overwrite guard of section 2.9 covers the
+cases in which the base is already old.
+
+5. Memories
+===========
+
+Each chain has one ``fakeram_256x128`` macro (16.72 x 84 um, single port, pins
+on the west edge in M4, obstructions on M1 to M4, typical view only). A word
+holds four consecutive entries. The macro has no write mask, so the capture
+unit assembles four samples and writes the word once. The port also serves one
+lag read per sample and, during a search of that chain, one replay read every
+four cycles. Writes have priority over replay reads, and replay reads over lag
+reads. The replay keeps two words ahead, so that a lost slot costs no replay
+cycle, and the lag read of a sample is done within 16 cycles of its strobe.
+
+The testbench uses its own model of the macro with the same pins. It writes
+whole words and starts with unknown contents, because the kit's behavioural
+model ORs write data into the old word. Timing figures that rest on the
+typical-only view are estimates, and the sign-off derates that view by 10%.
 
