@@ -22,7 +22,7 @@ times.
 -------------
 
 The ports of ``lovage_agc`` are listed in the following table. K is the number
-of scan chains (40).
+of scan chains (44).
 
 ==================  ====  =====  ===========  ========================================
 Port                Dir   Width  Clock        Function
@@ -290,11 +290,13 @@ CORE_IN_RESET becomes 1 is discarded and sets BUS_STATUS.WRITE_LOST.
 core keeps running on its configuration, and the core side of the register
 crossing returns to idle once it sees the fabric side idle. A posted write that
 was already completed on the bus before the fabric reset is applied in the
-core. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 while ``rst_fabric_n`` is
-low. The fabric logic stays in reset until 3 to 5 fabric cycles after
-``rst_fabric_n`` rises. A transfer whose address phase ends in that time is held
+core. The fabric logic enters reset 2 to 3 fabric cycles after ``rst_fabric_n``
+falls and leaves it 3 to 5 fabric cycles after ``rst_fabric_n`` rises. While it
+is in reset, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, except in the data
+phase of a transfer whose address phase ended in reset. Such a transfer is held
 with ``ahb_hreadyout`` = 0 until the logic leaves reset and then receives the
-two-cycle ERROR response. The first transfer whose address phase ends after that
+two-cycle ERROR response. A transfer still waiting when the fabric logic enters
+reset is abandoned. The first transfer whose address phase ends after that
 is served normally.
 
 6.4 Test mode
