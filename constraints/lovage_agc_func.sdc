@@ -1,0 +1,74 @@
+# ---------------------------------------------------------------------------
+# lovage_agc_func.sdc  Functional mode constraints
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+create_clock -name clk_core   -period 625  [get_ports clk_core]
+create_clock -name clk_fabric -period 2500 [get_ports clk_fabric]
+
+set_clock_uncertainty -setup 20 [get_clocks clk_core]
+set_clock_uncertainty -hold  8  [get_clocks clk_core]
+set_clock_uncertainty -setup 75 [get_clocks clk_fabric]
+set_clock_uncertainty -hold  8  [get_clocks clk_fabric]
+
+# ---------------------------------------------------------------------------
+# Test pins
+# ---------------------------------------------------------------------------
+# test_mode is low in functional operation, which keeps the reset synchronizer
+# bypass out of the functional timing.
+set_case_analysis 0 [get_ports test_mode]
+
+# The flow leaves scan_en free so that shift paths get hold repair. Sign-off
+# holds it low, so that the crossing analysis sees the functional paths alone.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+source [file join [file dirname [info script]] lovage_agc_common.sdc]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core_outside   [at_mean_arrival clk_core]
+set fabric_outside [at_mean_arrival clk_fabric]
+
+# Samples
+set_input_delay  {*}$core_outside -max 250 [get_ports {smp*}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {smp*}]
+
+# Gain codes
+set_output_delay {*}$core_outside -max 280 [get_ports {gain*}]
+set_output_delay {*}$core_outside -min 0   [get_ports {gain*}]
+
+# Result records
+set_input_delay  {*}$core_outside -max 310 [get_ports -filter "direction == input" {res*}]
+set_input_delay  {*}$core_outside -min 0   [get_ports -filter "direction == input" {res*}]
+set_output_delay {*}$core_outside -max 310 [get_ports -filter "direction == output" {res*}]
+set_output_delay {*}$core_outside -min 0   [get_ports -filter "direction == output" {res*}]
+
+# Register bus
+set_input_delay  {*}$fabric_outside -max 1250 [get_ports -filter "direction == input" {ahb_*}]
+set_input_delay  {*}$fabric_outside -min 0    [get_ports -filter "direction == input" {ahb_*}]
+set_output_delay {*}$fabric_outside -max 1250 [get_ports -filter "direction == output" {ahb_*}]
+set_output_delay {*}$fabric_outside -min 0    [get_ports -filter "direction == output" {ahb_*}]
+
+# Scan ports at 20% of the core period
+set_input_delay  {*}$core_outside -max 125 [get_ports -filter "direction == input" {scan_*}]
+set_input_delay  {*}$core_outside -min 0   [get_ports -filter "direction == input" {scan_*}]
+set_output_delay {*}$core_outside -max 125 [get_ports {scan_out*}]
+set_output_delay {*}$core_outside -min 0   [get_ports {scan_out*}]
+
+# ---------------------------------------------------------------------------
+# Asynchronous resets
+# ---------------------------------------------------------------------------
+set_input_delay {*}$core_outside   0 [get_ports rst_core_n]
+set_input_delay {*}$fabric_outside 0 [get_ports rst_fabric_n]
+
+# The raw resets reach only the asynchronous clears of the reset synchronizers
+# and of the core-in-reset flag while test_mode is low. Their release is
+# synchronized, so the path is bounded to one core period and has no hold check.
+set_max_delay -ignore_clock_latency 625 -from [get_ports {rst_core_n rst_fabric_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]

@@ -1,0 +1,49 @@
+# ---------------------------------------------------------------------------
+# lovage_agc_shift.sdc  Scan shift mode constraints
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+create_clock -name clk_core   -period 10000 [get_ports clk_core]
+create_clock -name clk_fabric -period 10000 [get_ports clk_fabric]
+
+set_clock_uncertainty -setup 20 [get_clocks clk_core]
+set_clock_uncertainty -hold  8  [get_clocks clk_core]
+set_clock_uncertainty -setup 75 [get_clocks clk_fabric]
+set_clock_uncertainty -hold  8  [get_clocks clk_fabric]
+
+# ---------------------------------------------------------------------------
+# Test pins
+# ---------------------------------------------------------------------------
+# Shift holds every scan flop on its scan input and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# test_mode bypasses the reset synchronizers, so both resets come straight from
+# their ports and are timed as shift-clock inputs below.
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] lovage_agc_common.sdc]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core_outside   [at_mean_arrival clk_core]
+set fabric_outside [at_mean_arrival clk_fabric]
+
+# Core-side ports
+set core_inputs  [get_ports -filter "direction == input" {smp* res* scan_in* rst_core_n}]
+set core_outputs [get_ports -filter "direction == output" {gain* res* scan_out*}]
+set_input_delay  {*}$core_outside -max 2500 $core_inputs
+set_input_delay  {*}$core_outside -min 0    $core_inputs
+set_output_delay {*}$core_outside -max 2500 $core_outputs
+set_output_delay {*}$core_outside -min 0    $core_outputs
+
+# Register bus and fabric reset
+set fabric_inputs  [get_ports -filter "direction == input" {ahb_* rst_fabric_n}]
+set fabric_outputs [get_ports -filter "direction == output" {ahb_*}]
+set_input_delay  {*}$fabric_outside -max 2500 $fabric_inputs
+set_input_delay  {*}$fabric_outside -min 0    $fabric_inputs
+set_output_delay {*}$fabric_outside -max 2500 $fabric_outputs
+set_output_delay {*}$fabric_outside -min 0    $fabric_outputs
