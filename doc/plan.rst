@@ -375,11 +375,124 @@ holds four consecutive entries. The macro has no write mask, so the capture
 unit assembles four samples and writes the word once. The port also serves one
 lag read per sample and, during a search of that chain, one replay read every
 four cycles. Writes have priority over replay reads, and replay reads over lag
-reads. The replay keeps two words ahead, so that a lost slot costs no replay
-cycle, and the lag read of a sample is done within 16 cycles of its strobe.
+reads. The replay buffer holds up to four words ahead, because a pass boundary can
+bring two words in a row that each hold one sample, so that a lost slot costs
+no replay cycle. The lag read of a sample is done within 16 cycles of its
+strobe.
 
 The testbench uses its own model of the macro with the same pins. It writes
 whole words and starts with unknown contents, because the kit's behavioural
 model ORs write data into the old word. Timing figures that rest on the
 typical-only view are estimates, and the sign-off derates that view by 10%.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+Utilization is counted as standard cells (no fill or decap) plus taps plus
+macros, over the core area, and is fixed at 62% on a rectangle of 1.4:1, wide
+east-west. With A the sum of those areas after placement, the core is
+W = sqrt(1.4 A / 0.62) wide and W / 1.4 high. The height is rounded to a step of
+2.16 um, which is eight rows and 45 M4 tracks, so that the north macros sit
+flush with the core edge on the M4 pin grid. The figures of the current outline
+are recorded with the run that set them (runs/).
+
+6.2 Macros and regions
+----------------------
+
+The twelve macros stand in two rows of six, flush with the south and north
+core edges, and the band between the rows is a routing channel over the macro
+columns. Each link owns two adjacent columns. Its west column is mirrored (MY)
+so that its pins face east, its east column is unmirrored, and the 15 um
+channel between them holds that link's word assemblers, arbiter and read
+registers. Link 0 is the westmost pair and link 2 the eastmost. Chains 0 and 1
+stand in the west column and chains 2 and 3 in the east one, with even chains
+on the south edge.
+
+A strip 20 um wide along the west edge holds the input registers, detectors,
+AGC state machines, gain tables and gain output registers, because the gain
+loop starts and ends at that edge. The region east of the macros holds the
+three search lanes, each with its derotator at the west end and its peak
+selector and result registers at the east end, next to the result pins.
+``reg_bus`` sits in the north-east under the register-bus pins.
+
+6.3 Pins
+--------
+
+The pins are placed by side as the following table gives.
+
+===========  ==================================================  ==========
+Edge         Ports                                               Layer
+===========  ==================================================  ==========
+West         ``smpL_*``, ``gainL_*``                             M4
+East         ``resL_*``                                          M4
+North        ``ahb_*``, ``scan_*``, ``test_mode``                M5
+North, east  ``clk_fabric``, ``rst_fabric_n``                    M5
+South, east  ``clk_core``, ``rst_core_n``                        M5
+===========  ==================================================  ==========
+
+6.4 Power grid
+--------------
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that are the
+block's supply pins, with macro grids of M5 straps over every SRAM. M8 and M9
+are left to the chip grid. Static IR drop is limited to 2.5% per rail with
+2.0 mW per active SRAM. Signals and clocks route on M1 to M7.
+
+7. Clock structure
+==================
+
+The clock enters at the south-east corner. A trunk of large buffers on M6 and
+M7, with double width and spacing, runs to the centre of the register load,
+and an H-tree from there feeds tap points in every region. Clock gates sit at
+those taps, each serving at most about 400 sinks, and the tree builder builds
+only the leaf nets below them. The SRAM clock pins hang on the register tree.
+
+The insertion budget at the slow corner is given in the following table.
+
+==================  ========
+Segment             Budget
+==================  ========
+Trunk               110 ps
+H-tree              150 ps
+Gates and leaves     90 ps
+Total               350 ps
+Limit               380 ps
+==================  ========
+
+Skew is limited to 60 ps over every clk_core sink, SRAM clock pins included.
+This block is one flat level, so the sign-off timing is already flat and no
+separate flat-timing run is needed.
+
+8. Power and test
+=================
+
+Idle (three links listening to noise) must draw at most 18% of the
+standard-cell power of full load (three lanes searching), and one link
+searching at most 48%. Every engine, broadcast, template and derotator
+register is clocked only during a search and holds its value otherwise. At
+least 92% of core flops sit behind clock gates, either the RTL's own gates
+(lanes, peak selectors, gain tables, configuration) or gates that synthesis
+infers from load enables. LVT is the main flavour, and SLVT is held to at most
+32% of cells.
+
+Full scan uses SDFH flops swapped in after the floorplan and stitched by
+location after the first global placement. The synthesized netlist at
+E = 16 has 19,052 registers, of which 19,045 are scan flops after the
+reset synchronizers are left out. With at most 450 flops a chain (500 less
+10%), the core needs 43 chains and the fabric domain one, so K = 44. No chain
+crosses clock domains or ends on a synchronizer's first stage, and every clock
+gate takes ``scan_en`` on its test input.
+
+9. Sign-off
+===========
+
+The configuration is ``signoff/lovage_agc.toml``, which includes the locked
+limits ``signoff/lovage_agc.limits.toml``. The project's own scripts cover the
+targets that the sign-off command does not measure: the four-state reset run,
+the scan shift through every chain, insertion delay and skew, utilization and
+outline, the SLVT share, the gated share, the idle toggles on engine and
+derotator inputs, and the power ratios.
 
