@@ -1,0 +1,325 @@
+// ---------------------------------------------------------------------------
+// reset_xcheck_tb.sv  Unknown control outputs after each reset
+// ---------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module reset_xcheck_tb;
+
+  import lovage_pkg::*;
+
+  localparam realtime     RESET_LENGTH  = 10ns;
+  localparam realtime     CORE_HALF     = 0.3125ns;
+  localparam realtime     FABRIC_HALF   = 1.25ns;
+  localparam realtime     FABRIC_OFFSET = 0.37ns;
+  localparam realtime     DRIVE_DELAY   = 0.2ns;
+  localparam logic [31:0] ID_VALUE      = 32'h4C41_4743;
+  localparam logic [11:0] ADDR_ID       = 12'h000;
+  localparam logic [11:0] ADDR_STATUS   = 12'h004;
+  localparam int          BUS_LIMIT     = 200;
+  localparam int          PHASE_SAMPLES = 80;
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+  logic clk_core   = 1'b0;
+  logic clk_fabric = 1'b0;
+
+  always #(CORE_HALF) clk_core = !clk_core;
+
+  initial begin
+    #(FABRIC_OFFSET);
+    forever #(FABRIC_HALF) clk_fabric = !clk_fabric;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------
+  logic                   rst_core_n   = 1'b1;
+  logic                   rst_fabric_n = 1'b1;
+  logic [95:0]            smp_data  [3];
+  logic                   smp_valid [3];
+  logic [23:0]            gain_code   [3];
+  logic                   gain_update [3];
+  logic [63:0]            res_data    [3];
+  logic                   res_valid   [3];
+  logic                   res_ready   [3];
+  logic                   ahb_hsel     = 1'b0;
+  logic [11:0]            ahb_haddr    = '0;
+  logic [1:0]             ahb_htrans   = '0;
+  logic                   ahb_hwrite   = 1'b0;
+  logic [31:0]            ahb_hwdata   = '0;
+  logic [31:0]            ahb_hrdata;
+  logic                   ahb_hreadyout;
+  logic                   ahb_hresp;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  initial begin
+    for (int link = 0; link < 3; link++) begin
+      smp_data[link]  = '0;
+      smp_valid[link] = 1'b0;
+      res_ready[link] = 1'b0;
+    end
+  end
+
+  // Ready changes every cycle, so that a slot with no reset keeps its state
+  always @(posedge clk_core) begin
+    #(0.1ns);
+    for (int link = 0; link < 3; link++)
+      res_ready[link] = 1'($urandom);
+  end
+
+  lovage_agc dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_fabric    (clk_fabric),
+    .rst_fabric_n  (rst_fabric_n),
+    .smp0_data     (smp_data[0]),
+    .smp0_valid    (smp_valid[0]),
+    .gain0_code    (gain_code[0]),
+    .gain0_update  (gain_update[0]),
+    .res0_data     (res_data[0]),
+    .res0_valid    (res_valid[0]),
+    .res0_ready    (res_ready[0]),
+    .smp1_data     (smp_data[1]),
+    .smp1_valid    (smp_valid[1]),
+    .gain1_code    (gain_code[1]),
+    .gain1_update  (gain_update[1]),
+    .res1_data     (res_data[1]),
+    .res1_valid    (res_valid[1]),
+    .res1_ready    (res_ready[1]),
+    .smp2_data     (smp_data[2]),
+    .smp2_valid    (smp_valid[2]),
+    .gain2_code    (gain_code[2]),
+    .gain2_update  (gain_update[2]),
+    .res2_data     (res_data[2]),
+    .res2_valid    (res_valid[2]),
+    .res2_ready    (res_ready[2]),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (3'd2),
+    .ahb_hburst    (3'd0),
+    .ahb_hprot     (4'b0011),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Output checks
+  // ---------------------------------------------------------------------------
+  // Outputs are sampled at the falling edges, away from every update. A
+  // domain is judged from the first release of its reset on.
+  int  errors        = 0;
+  bit  core_judged   = 0;
+  bit  fabric_judged = 0;
+  int  core_checks   = 0;
+  int  fabric_checks = 0;
+  int  gain_updates  = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (core_judged) begin
+      core_checks++;
+      for (int link = 0; link < 3; link++) begin
+        if ($isunknown(gain_update[link]))
+          fail($sformatf("gain%0d_update is %b", link, gain_update[link]));
+        if ($isunknown(gain_code[link]))
+          fail($sformatf("gain%0d_code is %h", link, gain_code[link]));
+        if ($isunknown(res_valid[link]))
+          fail($sformatf("res%0d_valid is %b", link, res_valid[link]));
+        gain_updates += int'(gain_update[link] === 1'b1);
+      end
+    end
+  end
+
+  always @(negedge clk_fabric) begin
+    if (fabric_judged) begin
+      fabric_checks++;
+      if ($isunknown(ahb_hreadyout))
+        fail($sformatf("ahb_hreadyout is %b", ahb_hreadyout));
+      if ($isunknown(ahb_hresp))
+        fail($sformatf("ahb_hresp is %b", ahb_hresp));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register bus
+  // ---------------------------------------------------------------------------
+  task automatic wait_ready(string phase, output bit ok);
+    int waited;
+    waited = 0;
+    ok = 1;
+    do begin
+      @(posedge clk_fabric);
+      waited++;
+      if (waited > BUS_LIMIT) begin
+        fail($sformatf("%s phase: ahb_hreadyout is %b for %0d cycles", phase, ahb_hreadyout, BUS_LIMIT));
+        ok = 0;
+        return;
+      end
+    end while (ahb_hreadyout !== 1'b1);
+  endtask
+
+  task automatic bus_transfer(bit write, logic [11:0] address, logic [31:0] wdata,
+                              output logic [31:0] rdata, output logic resp);
+    bit ok;
+    rdata = 'x;
+    resp  = 'x;
+    #(DRIVE_DELAY);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = address;
+    ahb_hwrite = write;
+    wait_ready("address", ok);
+    if (!ok)
+      return;
+    #(DRIVE_DELAY);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = wdata;
+    wait_ready("data", ok);
+    if (!ok)
+      return;
+    rdata = ahb_hrdata;
+    resp  = ahb_hresp;
+  endtask
+
+  task automatic read_id();
+    logic [31:0] value;
+    logic        resp;
+    bus_transfer(0, ADDR_ID, '0, value, resp);
+    $display("NOTE  %0.3f ns: ID read %h, response %b", $realtime, value, resp);
+    if ($isunknown(value) || $isunknown(resp))
+      fail($sformatf("ID read gives ahb_hrdata %h, ahb_hresp %b", value, resp));
+    else if (value !== ID_VALUE || resp !== 1'b0)
+      fail($sformatf("ID read gives %h with response %b, expected %h", value, resp, ID_VALUE));
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] value;
+    logic        resp;
+    for (int i = 0; i < 40; i++) begin
+      bus_transfer(0, ADDR_STATUS, '0, value, resp);
+      if (resp === 1'b0 && value[0] === 1'b0)
+        return;
+    end
+    fail("CORE_IN_RESET does not clear");
+  endtask
+
+  task automatic enable_links();
+    logic [31:0] value;
+    logic        resp;
+    for (int link = 0; link < 3; link++) begin
+      bus_transfer(1, 12'(32'h100 * (link + 1)), 32'h1, value, resp);
+      if (resp !== 1'b0)
+        fail($sformatf("LINK_CTRL write of link %0d gives response %b", link, resp));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sample traffic
+  // ---------------------------------------------------------------------------
+  // Strobes every 20 cycles with full-scale random samples, so that clip and
+  // power steps move the gain codes while the buffers still hold unknown words.
+  bit traffic = 0;
+
+  initial begin
+    forever begin
+      repeat (20) @(posedge clk_core);
+      #(0.1ns);
+      for (int link = 0; link < 3; link++) begin
+        smp_data[link]  = {$urandom, $urandom, $urandom};
+        smp_valid[link] = traffic;
+      end
+      @(posedge clk_core);
+      #(0.1ns);
+      for (int link = 0; link < 3; link++)
+        smp_valid[link] = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reset steps
+  // ---------------------------------------------------------------------------
+  task automatic pulse(string which);
+    #(0.43ns);
+    $display("NOTE  %0.3f ns: %s reset for %0.1f ns", $realtime, which, RESET_LENGTH);
+    if (which != "fabric")
+      rst_core_n = 1'b0;
+    if (which != "core")
+      rst_fabric_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_core_n   = 1'b1;
+    rst_fabric_n = 1'b1;
+    if (which != "fabric")
+      core_judged = 1;
+    if (which != "core")
+      fabric_judged = 1;
+  endtask
+
+  task automatic after_release(string which);
+    repeat (8) @(posedge clk_fabric);
+    if (fabric_judged)
+      read_id();
+    if (core_judged && fabric_judged) begin
+      wait_core_ready();
+      if (which != "fabric")
+        enable_links();
+      read_id();
+    end
+    repeat (PHASE_SAMPLES * 20) @(posedge clk_core);
+  endtask
+
+  initial begin
+    string order;
+    string steps [$];
+    int    start;
+
+    if (!$value$plusargs("order=%s", order))
+      order = "both,core,fabric";
+    start = 0;
+    for (int i = 0; i <= order.len(); i++) begin
+      if (i == order.len() || order[i] == ",") begin
+        steps.push_back(order.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+
+    // Unknown state with running clocks before the first reset
+    repeat (20) @(posedge clk_fabric);
+    foreach (steps[i]) begin
+      if (steps[i] != "both" && steps[i] != "core" && steps[i] != "fabric") begin
+        fail($sformatf("unknown step %s", steps[i]));
+        break;
+      end
+      pulse(steps[i]);
+      traffic = core_judged && fabric_judged;
+      after_release(steps[i]);
+    end
+
+    $display("NOTE  order %s, %0d core and %0d fabric cycles checked, %0d gain updates", order,
+             core_checks, fabric_checks, gain_updates);
+    if (core_checks == 0 || fabric_checks == 0)
+      fail("a domain was never checked");
+    if (errors == 0)
+      $display("XCHECK PASS");
+    else
+      $error("XCHECK FAIL with %0d errors", errors);
+    $finish;
+  end
+
+endmodule
