@@ -19,24 +19,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.625, "target_ns": 0.625},
-    {"port": "clk_fabric", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk_core",
+      "period_ns": 0.625,
+      "target_ns": 0.625
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lovage_agc_tb",
-    "files": ["model/lovage_model_pkg.sv", "tb/lovage_agc_tb.sv"],
+    "files": [
+      "model/lovage_model_pkg.sv",
+      "tb/lovage_tb_pkg.sv",
+      "tb/lovage_agc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=one_link",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=both_reset +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=backpressure",
+      "+test=registers"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/lovage_model_pkg.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/lovage_agc_func.sdc"]},
-  "goal": {"figure": "bench_search_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["IEEE Std 802.11-2020"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/lovage_agc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_search_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "IEEE Std 802.11-2020"
+    ]
+  }
 }

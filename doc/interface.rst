@@ -290,10 +290,13 @@ CORE_IN_RESET becomes 1 is discarded and sets BUS_STATUS.WRITE_LOST.
 core keeps running on its configuration, and the core side of the register
 crossing returns to idle once it sees the fabric side idle. A posted write that
 was already completed on the bus before the fabric reset is applied in the
-core. The fabric logic enters reset 2 to 3 fabric cycles after ``rst_fabric_n``
-falls and leaves it 3 to 5 fabric cycles after ``rst_fabric_n`` rises. While it
-is in reset, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, except in the data
-phase of a transfer whose address phase ended in reset. Such a transfer is held
+core. The fabric logic enters reset at the second fabric clock edge after
+``rst_fabric_n`` falls and leaves it 3 to 5 fabric cycles after
+``rst_fabric_n`` rises. From the third edge after the fall until it leaves
+reset, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, except in the data phase
+of a transfer whose address phase ended in reset. The raw reset reaches no
+output directly, because it is asynchronous to every register behind the
+ports. Such a transfer is held
 with ``ahb_hreadyout`` = 0 until the logic leaves reset and then receives the
 two-cycle ERROR response. A transfer still waiting when the fabric logic enters
 reset is abandoned. The first transfer whose address phase ends after that
