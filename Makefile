@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 DESIGN    := lovage_agc
-THREADS   ?= 4
+THREADS   ?= 8
 BUILD_DIR ?= build/$(DESIGN)
 PYTHON    ?= python3
 
@@ -46,7 +46,7 @@ PLACE_DETAIL_DONE := $(call stamp,place_detail,$(PLACE_DETAIL_HASH))
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
-.PHONY: all synth floorplan pdn place check_floorplan clean
+.PHONY: all synth floorplan pdn place picture check_floorplan early equivalence ci-flow ci-function ci clean
 
 all: place
 
@@ -97,11 +97,92 @@ $(PLACE_DETAIL_DONE): | $(SCAN_STITCH_DONE)
 	$(call layout_stage,place_detail)
 
 # ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+# Drawn large by OpenROAD and scaled to 900 pixels in 16 colours.
+picture: $(PLACE_DETAIL_DONE)
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	    > $(BUILD_DIR)/place_detail/picture.log 2>&1 || (tail -5 $(BUILD_DIR)/place_detail/picture.log; exit 1)
+	convert $(BUILD_DIR)/place_detail/placed_large.png -resize 900x -strip -colors 16 PNG8:doc/images/placed.png
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
+PLACED_DEF     := $(BUILD_DIR)/place_detail/$(DESIGN).def
+PLACED_NETLIST := $(BUILD_DIR)/place_detail/$(DESIGN).v
+
 check_floorplan: $(PLACE_DETAIL_DONE)
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/place_detail/$(DESIGN).def \
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) \
 	    --settings flow/settings.tcl --chains $(BUILD_DIR)/scan_stitch/scan_chains.tsv
+
+# Constraints and taps of the placed design in every mode and corner. It fails
+# on an unconstrained endpoint or a constraint that matches nothing.
+early: $(PLACE_DETAIL_DONE)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+# The netlist written from the placed database against the RTL
+equivalence: $(PLACE_DETAIL_DONE)
+	$(equivalence_steps)
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+# The steps run in this order and the first that fails stops the target.
+ci-flow:
+	$(MAKE) place
+	$(MAKE) check_floorplan
+	$(MAKE) early
+	$(MAKE) equivalence
+
+# Bench, lock and design checks of the sign-off command, with the mutants.
+# Open items stand in tb/pending and signoff/pending.
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) \
+	    --out build/signoff/$(DESIGN).function
+
+ci: check-tools
+	$(MAKE) ci-function
+	$(MAKE) ci-flow
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing and hand-off views
+# ---------------------------------------------------------------------------
+export PYTHON
+
+LAYOUT_LATE := flow/corners.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(SDC_FILES)
+
+CTS_HASH    := $(call chain_hash,$(PLACE_DETAIL_HASH),flow/cts.tcl tools/clock_routing.tcl $(LAYOUT_LATE))
+ROUTE_HASH  := $(call chain_hash,$(CTS_HASH),flow/route.tcl tools/route_checks.tcl $(LAYOUT_LATE))
+FINISH_HASH := $(call chain_hash,$(ROUTE_HASH),flow/finish.tcl scripts/stream_gds.py $(LAYOUT_LATE))
+
+CTS_DONE    := $(call stamp,cts,$(CTS_HASH))
+ROUTE_DONE  := $(call stamp,route,$(ROUTE_HASH))
+FINISH_DONE := $(call stamp,finish,$(FINISH_HASH))
+
+.PHONY: cts route gds check_clock
+
+cts:   $(CTS_DONE)
+route: $(ROUTE_DONE)
+gds:   $(FINISH_DONE)
+
+$(CTS_DONE): | $(PLACE_DETAIL_DONE)
+	$(call layout_stage,cts)
+
+$(ROUTE_DONE): | $(CTS_DONE)
+	$(call layout_stage,route)
+
+$(FINISH_DONE): | $(ROUTE_DONE)
+	$(call layout_stage,finish)
+
+# Insertion delay and skew of clk_core on the routed database at the slow corner
+check_clock: $(ROUTE_DONE)
+	CLOCK_REPORT_DB=$(BUILD_DIR)/route/$(DESIGN).odb CLOCK_REPORT_FILE=$(BUILD_DIR)/route/clock_check.rpt \
+	    $(call layout_command,scripts/clock_report.tcl)
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+include scripts/checks.mk

@@ -15,6 +15,10 @@ set_dont_use $dont_use_cells
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
+
+# Ports drive and load through buffers of their own, placed at the pins, so
+# that a port's slew and the wire to its register are repaired like any net.
+buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
@@ -40,3 +44,4 @@ report_design_area
 
 write_db  $reports/$design.odb
 write_def $reports/$design.def
+write_verilog -remove_cells [list $tap_master] $reports/$design.v

@@ -25,7 +25,7 @@ proc loads_of {net} {
 }
 
 proc is_repeater {inst} {
-    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
 # The port that clocks a net, through clock gates and repeaters.
@@ -93,25 +93,37 @@ foreach flop $flops {
 # A synchronizer's first stage takes data straight from a flop of the other
 # domain. It and its following stages form one unit of the chain, so that no
 # chain ends on a first stage and a first stage feeds only its second one.
-set in_unit {}
-set units {}
+# Held data captured under a synchronized request also comes from the other
+# domain but feeds logic. Such receivers stay single and never end a chain.
+set in_unit   {}
+set receivers {}
+set units     {}
 foreach flop $flops {
     set name [$flop getName]
     set source [source_flop [[$flop findITerm D] getNet]]
     if {$source eq "NULL" || $domain([$source getName]) eq $domain($name)} continue
-    set unit [list $flop]
     set next [only_follower $flop]
+    if {$next eq "NULL" || $domain([$next getName]) ne $domain($name)} {
+        dict set receivers $name 1
+        continue
+    }
+    set unit [list $flop]
     while {$next ne "NULL" && $domain([$next getName]) eq $domain($name) && [llength $unit] < $sync_max_stages} {
         lappend unit $next
         set next [only_follower $next]
     }
-    if {[llength $unit] < 2} { error "synchronizer first stage $name has no second stage" }
     foreach member $unit { dict set in_unit [$member getName] 1 }
     lappend units $unit
     puts "synchronizer unit: [lmap member $unit { $member getName }]"
 }
+puts "[dict size $receivers] held-data receivers from the other domain"
 foreach flop $flops {
     if {![dict exists $in_unit [$flop getName]]} { lappend units [list $flop] }
+}
+
+proc ends_on_receiver {unit} {
+    global receivers
+    dict exists $receivers [[lindex $unit end] getName]
 }
 
 # ---------------------------------------------------------------------------
@@ -139,7 +151,13 @@ set domains [lsort [dict keys $keyed]]
 set counts  {}
 foreach name $domains {
     set ordered [lsort -integer -index 0 [lsort -integer -index 1 [dict get $keyed $name]]]
-    dict set keyed $name [lmap item $ordered { lindex $item 2 }]
+    set ordered [lmap item $ordered { lindex $item 2 }]
+
+    # The domain's last unit closes its last chain, so it must not be a receiver.
+    for {set last [expr {[llength $ordered] - 1}]} {$last > 0 && [ends_on_receiver [lindex $ordered $last]]} {incr last -1} {}
+    if {[ends_on_receiver [lindex $ordered $last]]} { error "every flop of $name receives from the other domain" }
+    set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+    dict set keyed $name $ordered
     dict set counts $name [tcl::mathop::+ {*}[lmap unit [dict get $keyed $name] { llength $unit }]]
 }
 set total [tcl::mathop::+ {*}[dict values $counts]]
@@ -177,6 +195,28 @@ proc port_net {name} {
     return $net
 }
 
+# A tie cell or repeater whose output has no load goes, and so do the
+# repeaters and ties that then drive nothing.
+proc remove_if_unloaded {inst} {
+    if {![regexp {^(TIE|BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} return
+    set out [$inst getFirstOutput]
+    if {$out ne "NULL" && [$out getNet] ne "NULL" && [llength [loads_of [$out getNet]]]} return
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        set net [$out getNet]
+        $out disconnect
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        set driver [driver_of $net]
+        if {$driver ne "NULL"} { remove_if_unloaded [$driver getInst] }
+    }
+}
+
 proc place_near {inst x y} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -195,7 +235,7 @@ foreach name $domains {
     for {set part 0} {$part < $share} {incr part} {
         set goal [expr {round(($part + 1) * $count / double($share))}]
         set members {}
-        while {[llength $units] && ($done < $goal || ![llength $members])} {
+        while {[llength $units] && ($done < $goal || ![llength $members] || [ends_on_receiver $members])} {
             set unit [lindex $units 0]
             set units [lrange $units 1 end]
             lappend members {*}$unit
@@ -218,15 +258,12 @@ foreach name $domains {
             incr position
         }
 
-        # The output port leaves its tie cell for a buffer on the last QN.
+        # The output port leaves its constant driver for a buffer on the last QN.
         set out_net [port_net [lindex $scan_outputs $chain]]
         foreach iterm [$out_net getITerms] {
             set inst [$iterm getInst]
             $iterm disconnect
-            if {[string match TIE* [[$inst getMaster] getName]]} {
-                set other [[$inst getFirstOutput] getNet]
-                if {$other eq "NULL" || ![llength [$other getITerms]]} { odb::dbInst_destroy $inst }
-            }
+            remove_if_unloaded $inst
         }
         set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
         [$buffer findITerm A] connect $previous
@@ -250,13 +287,13 @@ proc tree_leaves {net {inverted 0}} {
     foreach iterm [loads_of $net] {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF|INV)} $master]} {
+        if {![regexp {^(BUF|INV|CKINV)} $master]} {
             if {$inverted} { error "scan enable reaches [$inst getName] inverted" }
             lappend leaves $iterm
             continue
         }
         set out [[$inst getFirstOutput] getNet]
-        lappend leaves {*}[tree_leaves $out [expr {$inverted ^ [string match INV* $master]}]]
+        lappend leaves {*}[tree_leaves $out [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $out
     }
@@ -267,7 +304,25 @@ set enable_master [$db findMaster $scan_buffer]
 set enable_net    [$block findNet $scan_enable_port]
 set leaves        [tree_leaves $enable_net]
 foreach iterm $leaves { $iterm connect $enable_net }
-puts "scan enable drives [llength $leaves] pins"
+
+# Clock gates that synthesis inferred have their test input tied low. Every
+# gate takes scan_en there, so that shift clocks each register behind it.
+set rewired 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_input [$inst findITerm SE]
+    set old_net [$test_input getNet]
+    if {$old_net eq $enable_net} continue
+    $test_input disconnect
+    $test_input connect $enable_net
+    incr rewired
+    if {$old_net ne "NULL"} {
+        set driver [driver_of $old_net]
+        if {$driver ne "NULL"} { remove_if_unloaded [$driver getInst] }
+    }
+}
+puts "rewired the test input of $rewired clock gates to $scan_enable_port"
+puts "scan enable drives [llength [loads_of $enable_net]] pins"
 set level 0
 while {[llength [set loads [loads_of $enable_net]]] > $scan_fanout} {
     set keyed_loads {}

@@ -10,9 +10,9 @@ read_db $build_dir/pdn/$design.odb
 # ---------------------------------------------------------------------------
 # Swap
 # ---------------------------------------------------------------------------
-# DFFHQNxN becomes SDFHxN of the same flavour, with the same QN polarity. The
-# twin has two more pins, which swapMaster refuses, so the flop is made anew
-# under its own name and takes over the old one's nets.
+# DFFHQNxN becomes SDFHxN with the same QN polarity, in the flavour that the
+# settings give. The twin has two more pins, which swapMaster refuses, so the
+# flop is made anew under its own name and takes over the old one's nets.
 # reset synchronizers use the only flop with an asynchronous clear, which has
 # no scan twin, so they keep their cells and stay off the chains.
 set db        [ord::get_db]
@@ -23,11 +23,11 @@ set kept      {}
 
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(L|R|SL)$} $master -> drive flavour]} {
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(?:L|R|SL)$} $master -> drive]} {
         if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} { lappend kept "[$inst getName] $master" }
         continue
     }
-    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$scan_flavour]
     set name  [$inst getName]
     set nets  {}
     foreach pin {CLK D QN} {

@@ -4,7 +4,7 @@
 
 set design      lovage_agc
 set build_dir   [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/lovage_agc"}]
-set threads     [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set threads     [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set sdc_func    constraints/lovage_agc_func.sdc
 set platform    $::env(FLOW_HOME)/platforms/asap7
 
@@ -14,17 +14,22 @@ set platform    $::env(FLOW_HOME)/platforms/asap7
 # The core width is the sizing figure. The height follows from the aspect
 # ratio on a 2.16 um step, which is both eight rows and 45 M4 tracks, so that
 # the north macros sit flush with the core edge and on the M4 pin grid.
-set core_width         258.0
+# After repair and legalization the cells, taps and macros cover 33,281 um2,
+# which asks for 53,679 um2 at 62%, or 274.1 x 195.8 um. The step rounds the
+# height to 91 steps, 196.56 um, and the width to 275.18 um (61.5%).
+set core_width         275.18
 set core_aspect        1.4
 set core_height_step   2.16
 set core_margin        2.16
 set site               asap7sc7p5t
 set target_utilization 62.0
 
-# Macro plan, west to east in microns from the core's west edge
+# Macro plan, west to east in microns from the core's west edge. The west
+# strip keeps its share of the core width. The link channels hold the same
+# capture logic at any outline and stay above the 14 um that taps need.
 set macro_master       fakeram_256x128
 set macro_pattern      {gen_link*.u_capture.gen_chain*.u_ram.u_macro}
-set west_strip         20.0
+set west_strip         21.3
 set link_channel       15.0
 set link_spacing       0.0
 set macro_halo_x       0.5
@@ -70,8 +75,9 @@ set m67_cut_pitch      {0.078 0.078}
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
+# A chain holds at most 500 flops with 10% to spare.
 set scan_chains        44
-set scan_max_length    500
+set scan_max_length    450
 set scan_enable_port   scan_en
 set scan_in_pattern    scan_in*
 set scan_out_pattern   scan_out*
@@ -81,6 +87,11 @@ set scan_fanout        24
 set scan_buffer        BUFx12f_ASAP7_75t_L
 set scan_out_buffer    BUFx2_ASAP7_75t_L
 
+# Scan flops come in LVT, the main flavour. Synthesis leaves most registers in
+# RVT, whose scan twin is about 30 ps slower from clock to QN and needs about
+# 12 ps more setup at the slow corner, on every path of the core.
+set scan_flavour       L
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
@@ -89,3 +100,44 @@ set place_pad          1
 set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDFL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 set max_fanout         32
 set setup_margin       0
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Times are in ps, the unit of the SDC and the libraries.
+set corners            {slow fast}
+set trunk_buffer       BUFx16f_ASAP7_75t_L
+set htree_buffer       BUFx12f_ASAP7_75t_L
+set leaf_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set trunk_step         110.0
+set htree_levels       2
+set tap_gate_sinks     64
+set trunk_layers       M6-M7
+set clock_rule         clock_wide
+set clock_rule_width   0.16
+set clock_rule_space   0.144
+set clock_rc_layer     M5
+set clock_max_skew     25
+set delay_buffer       BUFx2_ASAP7_75t_L
+set delay_step         20
+set sram_buffer        BUFx12f_ASAP7_75t_L
+set balance_tolerance  8
+set balance_rounds     3
+set hold_margin        10
+set insertion_limit    380
+set skew_limit         60
+set clock_routing_hook tools/clock_routing.tcl
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+set route_adjustment   {M2 0.4 M3 0.35 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
+set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set rc_rules           $platform/rcx_patterns.rules
+set route_check_hook   tools/route_checks.tcl
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+set picture_draw_width 3600

@@ -14,7 +14,7 @@ import sys
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 FLOP_MASTER = re.compile(r"^SDFH")
-REPEATER = re.compile(r"^(BUF|INV|HB)")
+REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
 EXCLUDED = re.compile(r"^(FILLER|DECAP)")
 FLIPS = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 
@@ -184,7 +184,7 @@ class Netlist:
         instance, _ = self.driver[net]
         master = self.master(instance)
         if REPEATER.match(master):
-            return self.source_terminal(self.net_of.get((instance, "A")), depth + 1, inverted ^ master.startswith("INV"))
+            return self.source_terminal(self.net_of.get((instance, "A")), depth + 1, inverted ^ bool(re.match(r"^(INV|CKINV)", master)))
         return instance if not inverted else None
 
     def source_flop(self, net, depth=0):

@@ -1,0 +1,528 @@
+# ---------------------------------------------------------------------------
+# cts.tcl  Clock trunk, H-tree, leaf trees and repair at both corners
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/corners.tcl
+source scripts/clock_report.tcl
+set_thread_count $threads
+read_db $build_dir/place_detail/$design.odb
+read_sdc $sdc_func
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_rc_layer
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------------------
+# Geometry procedures
+# ---------------------------------------------------------------------------
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# A tree point that falls on a macro moves sideways to the nearer edge of its
+# halo, because the macros are tall and narrow.
+proc legal_point {x y} {
+    set core [$::block getCoreArea]
+    set x [expr {max([$core xMin] / $::dbu + 2.0, min($x, [$core xMax] / $::dbu - 2.0))}]
+    set y [expr {max([$core yMin] / $::dbu + 1.0, min($y, [$core yMax] / $::dbu - 1.0))}]
+    foreach macro $::macros {
+        set box [$macro getBBox]
+        set x0 [expr {[$box xMin] / $::dbu - 1.5}]
+        set x1 [expr {[$box xMax] / $::dbu + 1.5}]
+        set y0 [expr {[$box yMin] / $::dbu - 0.6}]
+        set y1 [expr {[$box yMax] / $::dbu + 0.6}]
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
+        }
+    }
+    list $x $y
+}
+
+proc place_buffer {name master x y} {
+    make_instance $name $master
+    set width [expr {[[[$::block findInst $name] getMaster] getWidth] / double($::dbu)}]
+    lassign [legal_point $x $y] x y
+    place_inst -name $name -location [list [expr {$x - $width / 2}] [expr {$y - 0.135}]]
+}
+
+proc sink_mean {sinks axis} {
+    set sum    0.0
+    set weight 0.0
+    foreach sink $sinks {
+        set sum    [expr {$sum + [lindex $sink $axis] * [lindex $sink 3]}]
+        set weight [expr {$weight + [lindex $sink 3]}]
+    }
+    expr {$sum / $weight}
+}
+
+# ---------------------------------------------------------------------------
+# Sample buffer clock pins
+# ---------------------------------------------------------------------------
+# The tree builder would give the SRAMs a tree of their own, balanced apart
+# from the registers. Their clock pins leave the clock net here and are hung
+# on the register leaves once the tree stands.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set core_net  [[$block findBTerm clk_core] getNet]
+set sram_pins {}
+foreach macro $macros {
+    set pin [$macro findITerm clk]
+    if {[$pin getNet] eq $core_net} {
+        lappend sram_pins $pin
+        $pin disconnect
+    }
+}
+puts "Sample buffer clock pins taken off clk_core: [llength $sram_pins]"
+
+# ---------------------------------------------------------------------------
+# Register load
+# ---------------------------------------------------------------------------
+# Each sink is {x y iterm weight}. A clock gate is a sink of the H-tree that
+# weighs as much as the registers behind it, behind further gates too.
+proc registers_behind {inst} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} { return 0 }
+    set count 0
+    foreach iterm [$gated getITerms] {
+        set load [$iterm getInst]
+        if {$load eq "NULL" || $load eq $inst} continue
+        if {[string match ICG* [[$load getMaster] getName]]} {
+            incr count [registers_behind $load]
+        } else {
+            incr count
+        }
+    }
+    return $count
+}
+
+set sinks {}
+foreach iterm [$core_net getITerms] {
+    set inst   [$iterm getInst]
+    set weight 1
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set weight [expr {max(1, [registers_behind $inst])}]
+    }
+    lappend sinks [list {*}[inst_center $inst] $iterm $weight]
+}
+set load_x [sink_mean $sinks 0]
+set load_y [sink_mean $sinks 1]
+puts [format "clk_core sinks %d, centre of the register load %.1f %.1f" [llength $sinks] $load_x $load_y]
+
+# ---------------------------------------------------------------------------
+# H-tree points
+# ---------------------------------------------------------------------------
+# Levels split the sinks in x and y in turn about each node. Both arms of a
+# node are equally long, half the distance between the centres of its two
+# halves, so the branches of one node stay balanced while the tree follows the
+# register load rather than the outline.
+set level_nodes [list [list $load_x $load_y $sinks]]
+set htree {}
+for {set level 1} {$level <= $htree_levels} {incr level} {
+    set axis [expr {($level - 1) % 2}]
+    set next {}
+    foreach node $level_nodes {
+        lassign $node x y members
+        set at [lindex $node $axis]
+        set low  [lmap sink $members { expr {[lindex $sink $axis] < $at ? $sink : [continue]} }]
+        set high [lmap sink $members { expr {[lindex $sink $axis] >= $at ? $sink : [continue]} }]
+        if {[llength $low] && [llength $high]} {
+            set arm [expr {([sink_mean $high $axis] - [sink_mean $low $axis]) / 2}]
+        } else {
+            set arm [expr {abs([sink_mean $members $axis] - $at)}]
+        }
+        set children {}
+        foreach half [list $low $high] sign {-1 1} {
+            if {![llength $half]} continue
+            set child [list $x $y $half]
+            lset child $axis [expr {$at + $sign * $arm}]
+            lappend children $child
+        }
+        lappend next $children
+    }
+    lappend htree $next
+    set level_nodes [concat {*}$next]
+}
+
+# ---------------------------------------------------------------------------
+# Trunk
+# ---------------------------------------------------------------------------
+# The trunk runs north from the clock pin at the south-east corner, then west
+# along the centre line of the load, with one buffer per trunk step. Its last
+# buffer is the root of the H-tree.
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+set trunk_points [list [list $port_x [expr {$port_y + 3.0}]]]
+set run_north [expr {abs($load_y - $port_y)}]
+set run_west  [expr {abs($port_x - $load_x)}]
+set run       [expr {$run_north + $run_west}]
+set steps     [expr {max(1, int(ceil($run / $trunk_step)))}]
+for {set step 1} {$step <= $steps} {incr step} {
+    set along [expr {$run * $step / $steps}]
+    if {$along <= $run_north} {
+        lappend trunk_points [list $port_x [expr {$port_y + $along}]]
+    } else {
+        lappend trunk_points [list [expr {$port_x - ($along - $run_north)}] $load_y]
+    }
+}
+
+set clock_trunk_nets [list clk_core]
+set tree_buffers {}
+set driver_net clk_core
+set index 0
+foreach point $trunk_points {
+    set name clock_trunk_buffer_$index
+    place_buffer $name $trunk_buffer {*}$point
+    connect_pin $driver_net $name/A
+    set driver_net clock_trunk_$index
+    make_net $driver_net
+    connect_pin $driver_net $name/Y
+    lappend clock_trunk_nets $driver_net
+    lappend tree_buffers $name
+    incr index
+}
+puts "Trunk buffers: [llength $trunk_points], run [format %.1f $run] um"
+
+# ---------------------------------------------------------------------------
+# H-tree buffers and taps
+# ---------------------------------------------------------------------------
+# Clock gates of many registers hang on the tap itself. The other gates and
+# the ungated registers of the tap hang on two leaf buffers at their centres,
+# so that every kind is one cell below the tap and the tree builder gives the
+# small gates a tree of their own.
+proc leaf_buffer {tap_net kind sinks} {
+    set index [llength $::leaf_roots]
+    set name  clock_${kind}_buffer_$index
+    set net   clock_${kind}_$index
+    place_buffer $name $::htree_buffer [sink_mean $sinks 0] [sink_mean $sinks 1]
+    connect_pin $tap_net $name/A
+    make_net $net
+    connect_pin $net $name/Y
+    foreach sink $sinks {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect [$::block findNet $net]
+    }
+    lappend ::leaf_roots $net
+    lappend ::tree_buffers $name
+}
+
+proc tap_sinks {tap_net sinks} {
+    set registers   {}
+    set small_gates {}
+    foreach sink $sinks {
+        set master [[[lindex $sink 2] getInst] getMaster]
+        if {![string match ICG* [$master getName]]} {
+            lappend registers $sink
+        } elseif {[lindex $sink 3] >= $::tap_gate_sinks} {
+            set iterm [lindex $sink 2]
+            $iterm disconnect
+            $iterm connect [$::block findNet $tap_net]
+        } else {
+            lappend small_gates $sink
+        }
+    }
+    if {[llength $registers]} { leaf_buffer $tap_net leaf $registers }
+    if {[llength $small_gates]} { leaf_buffer $tap_net gates $small_gates }
+}
+
+set leaf_roots {}
+set parents [list $driver_net]
+set level 1
+foreach groups $htree {
+    set children_nets {}
+    foreach group $groups parent $parents {
+        foreach node $group {
+            set name clock_htree_buffer_${level}_[llength $children_nets]
+            place_buffer $name $htree_buffer [lindex $node 0] [lindex $node 1]
+            connect_pin $parent $name/A
+            set net clock_htree_${level}_[llength $children_nets]
+            make_net $net
+            connect_pin $net $name/Y
+            lappend children_nets $net
+            lappend tree_buffers $name
+            lappend clock_trunk_nets $net
+            if {$level == $htree_levels} {
+                tap_sinks $net [lindex $node 2]
+            }
+        }
+    }
+    set parents $children_nets
+    incr level
+}
+puts "H-tree taps: [llength $children_nets], register leaf buffers: [llength $leaf_roots]"
+
+detailed_placement
+foreach name $tree_buffers {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+set upper_buffers [lsearch -all -inline -not -regexp $tree_buffers {^clock_(leaf|gates)_buffer_}]
+set upper_nets    [lrange $clock_trunk_nets 0 end-[llength $children_nets]]
+set_dont_touch [get_cells $upper_buffers]
+set_dont_touch [get_nets $upper_nets]
+
+# M6 and M7 allow only the widths of their width table, so the rule takes the
+# first one above the minimum (five tracks' worth) and twice the spacing that
+# the spacing table asks of a wide wire.
+set rule_layers [string map {- :} $trunk_layers]
+create_ndr -name $clock_rule -width [list $rule_layers $clock_rule_width] -spacing [list $rule_layers $clock_rule_space]
+foreach net $clock_trunk_nets {
+    assign_ndr -ndr $clock_rule -net $net
+}
+source $clock_routing_hook
+
+# ---------------------------------------------------------------------------
+# Leaf trees
+# ---------------------------------------------------------------------------
+# Synthesis puts gates behind the gates of the RTL, and the tree builder
+# balances a net against the gates on it only once the trees behind them
+# stand. The nets behind gates are therefore built from the bottom up, by
+# their height (the depth of gates below them), and the leaf buffers' nets
+# and the fabric clock last. The trunk and H-tree above stay as placed.
+proc gated_nets {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} { lappend found $gated }
+    }
+    return $found
+}
+
+proc net_height {net} {
+    global heights
+    set name [$net getName]
+    if {![dict exists $heights $name]} {
+        set height -1
+        foreach gated [gated_nets $net] {
+            set height [expr {max($height, [net_height $gated])}]
+        }
+        dict set heights $name [expr {$height + 1}]
+    }
+    dict get $heights $name
+}
+
+set tap_nets [lrange $clock_trunk_nets end-[expr {[llength $children_nets] - 1}] end]
+set fabric   [[$block findBTerm clk_fabric] getNet]
+set heights  {}
+set levels   {}
+foreach name [concat $tap_nets $leaf_roots [list [$fabric getName]]] {
+    foreach gated [gated_nets [$block findNet $name]] {
+        net_height $gated
+    }
+}
+dict for {name height} $heights {
+    dict lappend levels $height $name
+}
+foreach height [lsort -integer [dict keys $levels]] {
+    puts "Nets behind gates at height $height: [llength [dict get $levels $height]]"
+    clock_tree_synthesis -clk_nets [dict get $levels $height] \
+        -buf_list $leaf_buffers \
+        -max_skew $clock_max_skew \
+        -apply_ndr none
+}
+clock_tree_synthesis -clk_nets [concat $leaf_roots [list [$fabric getName]]] \
+    -buf_list $leaf_buffers \
+    -max_skew $clock_max_skew \
+    -apply_ndr none
+
+# ---------------------------------------------------------------------------
+# Sample buffers on the register leaves
+# ---------------------------------------------------------------------------
+# An SRAM clock pin loads as much as some 50 register clock pins, so each one
+# gets a leaf buffer of its own. That buffer hangs on the net above the
+# nearest ungated register leaf, at the same depth as the leaf buffers there.
+set leaves {}
+set pending [lsearch -all -inline $leaf_roots clock_leaf_*]
+while {[llength $pending]} {
+    set net [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]] && [$master getType] eq "CORE"} {
+            set out [[$iterm getInst] findITerm Y]
+            if {[$out getNet] ne "NULL"} { lappend pending [[$out getNet] getName] }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+            incr registers
+        }
+    }
+    if {$registers} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} { lappend leaves [list {*}[inst_center [$driver getInst]] $driver] }
+    }
+}
+set index 0
+foreach pin $sram_pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set pin_x [expr {$pin_x / double($dbu)}]
+    set pin_y [expr {$pin_y / double($dbu)}]
+    set best ""
+    set best_distance 1e9
+    foreach leaf $leaves {
+        set distance [expr {abs([lindex $leaf 0] - $pin_x) + abs([lindex $leaf 1] - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [lindex $leaf 2]
+        }
+    }
+    set parent [[[$best getInst] findITerm A] getNet]
+    set name   clock_sram_buffer_$index
+    set net    clock_sram_$index
+    place_buffer $name $sram_buffer $pin_x $pin_y
+    connect_pin [$parent getName] $name/A
+    make_net $net
+    connect_pin $net $name/Y
+    $pin connect [$block findNet $net]
+    lappend tree_buffers $name
+    puts [format "%s/clk on %s below %s" [[$pin getInst] getName] $name [$parent getName]]
+    incr index
+}
+
+# ---------------------------------------------------------------------------
+# Branch balance
+# ---------------------------------------------------------------------------
+# The tree builder balances each leaf net on its own, so a gated branch, one
+# gate and some levels deeper, ends later than an ungated one. Every branch
+# below a tap (a register leaf buffer or a clock gate) gets delay buffers in
+# front of it until its mean latency at the slow corner meets the latest.
+proc branch_sinks {root_output} {
+    set found {}
+    set pending [list $root_output]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            } else {
+                lappend found [string map {\\ {}} [$inst getName]]
+            }
+        }
+    }
+    return $found
+}
+
+proc balance_branches {roots tolerance} {
+    global branch_means branch_added delay_step
+    estimate_parasitics -placement
+    set latencies [clock_sink_latencies clk_core slow]
+    set means {}
+    foreach {root output} $roots {
+        set times {}
+        foreach name [branch_sinks $output] {
+            foreach pin [list $name/CLK $name/clk] {
+                if {[dict exists $latencies $pin]} { lappend times [lindex [dict get $latencies $pin] 1] }
+            }
+        }
+        if {[llength $times]} { dict set means $root [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] }
+    }
+    # The delay of one buffer is measured on the branches of the last round.
+    set steps {}
+    dict for {root count} $branch_added {
+        if {$count > 0 && [dict exists $means $root]} {
+            lappend steps [expr {([dict get $means $root] - [dict get $branch_means $root]) / $count}]
+        }
+    }
+    if {[llength $steps]} {
+        set delay_step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+    }
+    set branch_means $means
+    set branch_added {}
+    if {![info exists ::balance_target]} {
+        set ::balance_target [tcl::mathfunc::max {*}[dict values $means]]
+    }
+    set latest $::balance_target
+    set added 0
+    dict for {root mean} $means {
+        set missing [expr {$latest - $mean}]
+        if {$missing < $tolerance} continue
+        set count [expr {max(1, int(floor($missing / $delay_step)))}]
+        dict set branch_added $root $count
+        for {set step 0} {$step < $count} {incr step} {
+            insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins [string map {\\ {}} $root]] \
+                -buffer_name clock_delay_buffer -net_name clock_delay
+            incr added
+        }
+    }
+    puts [format "Branch means %.1f to %.1f ps, target %.1f ps, %d delay buffers of %.1f ps added" \
+        [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $latest $added $delay_step]
+    return $added
+}
+
+# {input pin, output net} of every branch root
+set roots {}
+foreach net $leaf_roots {
+    set driver [[$block findNet $net] getFirstOutput]
+    lappend roots [[$driver getInst] getName]/A [$driver getNet]
+}
+foreach net $tap_nets {
+    foreach iterm [[$block findNet $net] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend roots [$inst getName]/CLK [[$inst findITerm GCLK] getNet]
+        }
+    }
+}
+set branch_means {}
+set branch_added {}
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    if {![balance_branches $roots $balance_tolerance]} break
+}
+set_dont_touch [get_cells $tree_buffers]
+set_dont_touch [get_nets $clock_trunk_nets]
+report_clock_latency -clocks clk_core -scenes slow -digits 1
+
+# ---------------------------------------------------------------------------
+# Timing repair behind the tree
+# ---------------------------------------------------------------------------
+# Port budgets count from the mean register arrival, so the SDC is read again
+# now that the tree stands.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+set reports $build_dir/cts
+file mkdir $reports
+estimate_parasitics -placement
+report_cts -out_file $reports/cts.rpt
+foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 1 > $reports/setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 > $reports/hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_clock_latency -clocks clk_core -scenes slow -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+clock_report clk_core slow $insertion_limit $skew_limit $reports/clock_core.rpt
+
+write_db  $reports/$design.odb
+write_def $reports/$design.def
