@@ -50,7 +50,9 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # The gate's test input is tied low here and taken to scan_en by the scan stitch.
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
 
-synthesize
+# The inner stages and the clock-gating hints guide the equivalence check.
+synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 report_results
 report_cell_usage -flat > $out_dir/cell_usage.rpt
 report_design_area > $out_dir/area.rpt
