@@ -134,10 +134,10 @@ ci-flow:
 	$(MAKE) early
 	$(MAKE) equivalence
 
-# Bench, lock and design checks of the sign-off command, with the mutants.
+# Lock, design, bench, coverage and mutant checks of the sign-off command.
 # Open items stand in tb/pending and signoff/pending.
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/signoff/$(DESIGN).function
 
 ci: check-tools
