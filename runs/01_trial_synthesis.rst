@@ -2,9 +2,9 @@
 .. 01_trial_synthesis.rst  Trial syntheses that set ENGINES and clock gating
 .. ---------------------------------------------------------------------------
 
-==========================================
+============================================
 Run 01  Trial Syntheses at 32 and 16 Engines
-==========================================
+============================================
 
 1. Purpose
 ==========

@@ -2,9 +2,9 @@
 .. 02_first_placement.rst  First placement of the full RTL
 .. ---------------------------------------------------------------------------
 
-=====================================
+=======================================
 Run 02  First Placement of the Full RTL
-=====================================
+=======================================
 
 1. Run
 ======

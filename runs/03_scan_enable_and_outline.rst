@@ -2,9 +2,9 @@
 .. 03_scan_enable_and_outline.rst  Shift-rate scan enable and the 62% outline
 .. ---------------------------------------------------------------------------
 
-===============================================
+=================================================
 Run 03  Scan Enable at the Shift Rate and Outline
-===============================================
+=================================================
 
 1. Changes
 ==========
