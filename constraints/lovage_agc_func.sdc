@@ -72,11 +72,20 @@ set_output_delay {*}$core_outside -min 0   [get_ports {scan_out*}]
 # ---------------------------------------------------------------------------
 # Asynchronous resets
 # ---------------------------------------------------------------------------
-set_input_delay {*}$core_outside   0 [get_ports rst_core_n]
-set_input_delay {*}$fabric_outside 0 [get_ports rst_fabric_n]
+# The raw resets keep no phase to either clock, so their delays count from the
+# clock edge itself and not from the mean register arrival of the tree.
+set reset_ports [get_ports {rst_core_n rst_fabric_n}]
+set_input_delay 0 -clock clk_core   [get_ports rst_core_n]
+set_input_delay 0 -clock clk_fabric [get_ports rst_fabric_n]
 
 # The raw resets reach only the asynchronous clears of the reset synchronizers
 # and of the core-in-reset flag while test_mode is low. Their release is
 # synchronized, so the path is bounded to one core period and has no hold check.
-set_max_delay -ignore_clock_latency 625 -from [get_ports {rst_core_n rst_fabric_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
+# Synthesis folds each test_mode bypass into one complex gate with the delayed
+# reset, and the timer does not see that test_mode at 0 blocks the raw reset
+# there, so the bound also covers paths into every synchronously reset
+# register. Those need no exception of their own, since they meet it with
+# room, and a false path on them would keep synthesis from gating any register
+# with a reset.
+set_max_delay -ignore_clock_latency 625 -from $reset_ports
+set_false_path -hold -from $reset_ports

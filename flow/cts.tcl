@@ -102,15 +102,87 @@ proc registers_behind {inst} {
     return $count
 }
 
-set sinks {}
-foreach iterm [$core_net getITerms] {
-    set inst   [$iterm getInst]
-    set weight 1
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set weight [expr {max(1, [registers_behind $inst])}]
+proc clock_sinks {} {
+    set found {}
+    foreach iterm [$::core_net getITerms] {
+        set inst   [$iterm getInst]
+        set weight 1
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set weight [expr {max(1, [registers_behind $inst])}]
+        }
+        lappend found [list {*}[inst_center $inst] $iterm $weight]
     }
-    lappend sinks [list {*}[inst_center $inst] $iterm $weight]
+    return $found
 }
+
+set sinks  [clock_sinks]
+set load_x [sink_mean $sinks 0]
+set load_y [sink_mean $sinks 1]
+
+# ---------------------------------------------------------------------------
+# Tap copies of large gates
+# ---------------------------------------------------------------------------
+# Some gates of the lanes clock registers in two or more tap regions (the
+# quadrants about the centre of the load), and their trees crossed half the
+# block. Such a gate gets a copy for each region that holds at least
+# gate_copy_loads of its loads, with the same clock, enable and test inputs.
+# Fewer loads stay with the region that holds the most. The gate and each copy
+# then stand at the centre of their own loads.
+proc quadrant {x y} {
+    expr {($x >= $::load_x ? 2 : 0) + ($y >= $::load_y ? 1 : 0)}
+}
+
+proc place_at {inst x y} {
+    set width [expr {[[$inst getMaster] getWidth] / double($::dbu)}]
+    lassign [legal_point $x $y] x y
+    $inst setLocation [expr {round(($x - $width / 2) * $::dbu)}] [expr {round(($y - 0.135) * $::dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+set gate_copies 0
+foreach sink $sinks {
+    set gate [[lindex $sink 2] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [lindex $sink 3] < $tap_gate_sinks} continue
+    set gated  [[$gate findITerm GCLK] getNet]
+    set groups {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm getInst] eq $gate} continue
+        lassign [inst_center [$iterm getInst]] x y
+        dict lappend groups [quadrant $x $y] [list $x $y $iterm]
+    }
+    set order [lsort -integer -decreasing -index 1 [lmap {region loads} $groups { list $region [llength $loads] }]]
+    set main  [lindex $order 0 0]
+    foreach entry [lrange $order 1 end] {
+        lassign $entry region count
+        if {$count < $gate_copy_loads} {
+            dict lappend groups $main {*}[dict get $groups $region]
+            dict unset groups $region
+        }
+    }
+    dict for {region loads} $groups {
+        set target $gate
+        if {$region != $main} {
+            set target [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_tap$region"]
+            foreach pin {CLK ENA SE} {
+                [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated getName]_tap$region"]
+            [$target findITerm GCLK] connect $net
+            foreach load $loads {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr gate_copies
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 0 }]] / [llength $loads]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
+        place_at $target $x $y
+    }
+}
+puts "Tap copies of large gates: $gate_copies"
+
+set sinks  [clock_sinks]
 set load_x [sink_mean $sinks 0]
 set load_y [sink_mean $sinks 1]
 puts [format "clk_core sinks %d, centre of the register load %.1f %.1f" [llength $sinks] $load_x $load_y]

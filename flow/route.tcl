@@ -42,7 +42,12 @@ report_worst_slack -min -digits 1
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+# The wide trunk and H-tree nets go first. Routed among the rest, one of them
+# found its M7 track taken and stepped down to default width for a short run,
+# which broke the rectangles-only rule of M7.
+set trunk_nets [lmap net [get_nets {clk_core clock_trunk_* clock_htree_*}] { get_full_name $net }]
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -first_nets $trunk_nets
 
 filler_placement $fill_cells
 global_connect

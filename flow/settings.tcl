@@ -27,11 +27,14 @@ set target_utilization 62.0
 # Macro plan, west to east in microns from the core's west edge. The west
 # strip keeps its share of the core width. The link channels hold the same
 # capture logic at any outline and stay above the 14 um that taps need.
+# Columns of adjacent links stand four sites apart, since abutting macros
+# leave 20 nm between their M4 obstructions, under the 72 nm that wide M4
+# metal needs.
 set macro_master       fakeram_256x128
 set macro_pattern      {gen_link*.u_capture.gen_chain*.u_ram.u_macro}
 set west_strip         21.3
 set link_channel       15.0
-set link_spacing       0.0
+set link_spacing       0.216
 set macro_halo_x       0.5
 set macro_halo_y       0.54
 set tap_master         TAPCELL_ASAP7_75t_L
@@ -105,13 +108,17 @@ set setup_margin       0
 # Clock tree
 # ---------------------------------------------------------------------------
 # Times are in ps, the unit of the SDC and the libraries.
+# The tree's buffers are SLVT, which are about a fifth faster than LVT at the
+# slow corner. The insertion limit needs that speed, and the tree's few
+# thousand cells stay well inside the SLVT share.
 set corners            {slow fast}
-set trunk_buffer       BUFx16f_ASAP7_75t_L
-set htree_buffer       BUFx12f_ASAP7_75t_L
-set leaf_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set trunk_buffer       BUFx16f_ASAP7_75t_SL
+set htree_buffer       BUFx16f_ASAP7_75t_SL
+set leaf_buffers       {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set trunk_step         110.0
 set htree_levels       2
 set tap_gate_sinks     64
+set gate_copy_loads    32
 set trunk_layers       M6-M7
 set clock_rule         clock_wide
 set clock_rule_width   0.16
@@ -120,7 +127,7 @@ set clock_rc_layer     M5
 set clock_max_skew     25
 set delay_buffer       BUFx2_ASAP7_75t_L
 set delay_step         20
-set sram_buffer        BUFx12f_ASAP7_75t_L
+set sram_buffer        BUFx12f_ASAP7_75t_SL
 set balance_tolerance  8
 set balance_rounds     3
 set hold_margin        10
