@@ -48,7 +48,9 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 
 # Load enables become clock gates, so that idle registers stop their clocks.
 # The gate's test input is tied low here and taken to scan_en by the scan stitch.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
+# Registers behind a gate of the RTL keep their load enables, because a second
+# gate level and its tree made those the latest sinks of the clock.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 -not_behind_gates
 
 # The inner stages and the clock-gating hints guide the equivalence check.
 synthesize -stages $out_dir/stages
