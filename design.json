@@ -60,7 +60,10 @@
       "+test=fabric_reset",
       "+test=both_reset +verilator+rand+reset+2 +verilator+seed+11",
       "+test=backpressure",
-      "+test=registers"
+      "+test=registers",
+      "+test=engine_sweep",
+      "+test=first_path",
+      "+test=early_lock"
     ]
   },
   "spec": "doc/interface.rst",
