@@ -63,7 +63,8 @@
       "+test=registers",
       "+test=engine_sweep",
       "+test=first_path",
-      "+test=early_lock"
+      "+test=early_lock",
+      "+test=long_run"
     ]
   },
   "spec": "doc/interface.rst",
