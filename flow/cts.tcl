@@ -557,6 +557,14 @@ set branch_added {}
 for {set round 0} {$round < $balance_rounds} {incr round} {
     if {![balance_branches $roots $balance_tolerance]} break
 }
+# A delay buffer's output net takes over the wide rule of the tap net that it
+# was cut from, and two wide wires of one short net broke M6 spacing. Only the
+# trunk and H-tree nets keep the rule.
+foreach inst [$block getInsts] {
+    if {![string match clock_delay_buffer* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL"} { $net setNonDefaultRule NULL }
+}
 set_dont_touch [get_cells $tree_buffers]
 set_dont_touch [get_nets $clock_trunk_nets]
 report_clock_latency -clocks clk_core -scenes slow -digits 1

@@ -5,7 +5,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 set_thread_count $threads
-read_db $build_dir/route/$design.odb
+read_db $build_dir/eco/$design.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# picture.tcl  Picture of the placed lovage_agc layout
+# picture.tcl  Picture of the placed or routed lovage_agc layout
 # ---------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -10,10 +10,11 @@ foreach tag {L R SL} {
     read_lef $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 read_lef $lef_dir/$macro_master.lef
-read_def $build_dir/place_detail/$design.def
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "place_detail"}]
+read_def $build_dir/$stage/$design.def
 
 # Cells, macros and pins without the power grid. Cells under a pixel are not
 # drawn, so the picture is drawn large and scaled down afterwards.
 save_image -width $picture_draw_width \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $build_dir/place_detail/placed_large.png
+    $build_dir/$stage/picture_large.png

@@ -1,0 +1,121 @@
+# ---------------------------------------------------------------------------
+# eco.tcl  Timing and rule repair on the routed block
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/corners.tcl
+source scripts/clock_report.tcl
+set_thread_count $threads
+read_db $build_dir/route/$design.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block   [ord::get_db_block]
+set reports $build_dir/eco
+file mkdir $reports
+
+# ---------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ---------------------------------------------------------------------------
+extract_parasitics -ext_model_file $rc_rules
+write_spef $reports/${design}_routed.spef
+read_spef $reports/${design}_routed.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# Cells that exist before the repair keep their places. Only new and resized
+# cells are legalized, and only their nets lose their wires.
+proc cell_states {} {
+    set states {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $states
+}
+
+remove_fillers
+set before [cell_states]
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+        dict set held [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+dict for {name status} $held {
+    [$block findInst $name] setPlacementStatus $status
+}
+
+set changed_nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] \
+            && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
+    }
+}
+
+# Nets that the router left with a violation are routed again too.
+set drc_file [open $build_dir/route/drc_final.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $drc_file]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set changed_nets $name $net }
+}
+close $drc_file
+
+dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO cells added: [expr {[dict size [cell_states]] - [dict size $before]}], nets routed again: [dict size $changed_nets]"
+global_route -end_incremental
+
+# ---------------------------------------------------------------------------
+# Detailed route and fill
+# ---------------------------------------------------------------------------
+set trunk_nets [lmap net [get_nets {clk_core clock_trunk_* clock_htree_*}] { get_full_name $net }]
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -first_nets $trunk_nets
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+source $route_check_hook
+set drc_file  [open $reports/drc_final.rpt]
+set drc_count [regexp -all -line {^violation type} [read $drc_file]]
+close $drc_file
+puts "Router violations after fill: $drc_count"
+
+write_db  $reports/$design.odb
+write_def $reports/$design.def
+
+# ---------------------------------------------------------------------------
+# Reports on extracted parasitics
+# ---------------------------------------------------------------------------
+extract_parasitics -ext_model_file $rc_rules
+write_spef $reports/$design.spef
+read_spef $reports/$design.spef
+foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 1 > $reports/setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 > $reports/hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_design_area
+clock_report clk_core slow $insertion_limit $skew_limit $reports/clock_core.rpt
