@@ -46,7 +46,7 @@ PLACE_DETAIL_DONE := $(call stamp,place_detail,$(PLACE_DETAIL_HASH))
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
-.PHONY: all synth floorplan pdn place picture check_floorplan early equivalence ci-flow ci-function ci clean
+.PHONY: all synth floorplan pdn place picture picture-routed check_floorplan early equivalence ci-flow ci-function ci clean
 
 all: place
 
@@ -103,7 +103,12 @@ $(PLACE_DETAIL_DONE): | $(SCAN_STITCH_DONE)
 picture: $(PLACE_DETAIL_DONE)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	    > $(BUILD_DIR)/place_detail/picture.log 2>&1 || (tail -5 $(BUILD_DIR)/place_detail/picture.log; exit 1)
-	convert $(BUILD_DIR)/place_detail/placed_large.png -resize 900x -strip -colors 16 PNG8:doc/images/placed.png
+	convert $(BUILD_DIR)/place_detail/picture_large.png -resize 900x -strip -colors 16 PNG8:doc/images/placed.png
+
+picture-routed: $(FINISH_DONE)
+	PICTURE_STAGE=finish QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	    > $(BUILD_DIR)/finish/picture.log 2>&1 || (tail -5 $(BUILD_DIR)/finish/picture.log; exit 1)
+	convert $(BUILD_DIR)/finish/picture_large.png -resize 900x -strip -colors 16 PNG8:doc/images/routed.png
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -156,16 +161,19 @@ LAYOUT_LATE := flow/corners.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(SDC_FI
 
 CTS_HASH    := $(call chain_hash,$(PLACE_DETAIL_HASH),flow/cts.tcl tools/clock_routing.tcl $(LAYOUT_LATE))
 ROUTE_HASH  := $(call chain_hash,$(CTS_HASH),flow/route.tcl tools/route_checks.tcl $(LAYOUT_LATE))
-FINISH_HASH := $(call chain_hash,$(ROUTE_HASH),flow/finish.tcl scripts/stream_gds.py $(LAYOUT_LATE))
+ECO_HASH    := $(call chain_hash,$(ROUTE_HASH),flow/eco.tcl tools/route_checks.tcl $(LAYOUT_LATE))
+FINISH_HASH := $(call chain_hash,$(ECO_HASH),flow/finish.tcl scripts/stream_gds.py $(LAYOUT_LATE))
 
 CTS_DONE    := $(call stamp,cts,$(CTS_HASH))
 ROUTE_DONE  := $(call stamp,route,$(ROUTE_HASH))
+ECO_DONE    := $(call stamp,eco,$(ECO_HASH))
 FINISH_DONE := $(call stamp,finish,$(FINISH_HASH))
 
-.PHONY: cts route gds check_clock
+.PHONY: cts route eco gds check_clock
 
 cts:   $(CTS_DONE)
 route: $(ROUTE_DONE)
+eco:   $(ECO_DONE)
 gds:   $(FINISH_DONE)
 
 $(CTS_DONE): | $(PLACE_DETAIL_DONE)
@@ -174,15 +182,21 @@ $(CTS_DONE): | $(PLACE_DETAIL_DONE)
 $(ROUTE_DONE): | $(CTS_DONE)
 	$(call layout_stage,route)
 
-$(FINISH_DONE): | $(ROUTE_DONE)
+# Setup, hold and router repair on the extracted routed database
+$(ECO_DONE): | $(ROUTE_DONE)
+	$(call layout_stage,eco)
+
+$(FINISH_DONE): | $(ECO_DONE)
 	$(call layout_stage,finish)
 
-# Insertion delay and skew of clk_core on the routed database at the slow corner
-check_clock: $(ROUTE_DONE)
-	CLOCK_REPORT_DB=$(BUILD_DIR)/route/$(DESIGN).odb CLOCK_REPORT_FILE=$(BUILD_DIR)/route/clock_check.rpt \
+# Insertion delay and skew of clk_core on the final routed database at the slow corner
+check_clock: $(ECO_DONE)
+	CLOCK_REPORT_DB=$(BUILD_DIR)/eco/$(DESIGN).odb CLOCK_REPORT_FILE=$(BUILD_DIR)/eco/clock_check.rpt \
 	    $(call layout_command,scripts/clock_report.tcl)
 
 # ---------------------------------------------------------------------------
 # Own checks
 # ---------------------------------------------------------------------------
 include scripts/checks.mk
+
+include scripts/power.mk
