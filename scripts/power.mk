@@ -1,0 +1,108 @@
+# ---------------------------------------------------------------------------
+# power.mk  Idle and one-link power against full load
+# ---------------------------------------------------------------------------
+
+include tools/power.mk
+
+DESIGN        ?= lovage_agc
+BUILD_DIR     ?= build/$(DESIGN)
+PYTHON        ?= python3
+CHECK_DIR     ?= build/checks
+POWER_TIMEOUT ?= 3000
+
+.PHONY: power-ratios
+
+# ---------------------------------------------------------------------------
+# Layout and limits
+# ---------------------------------------------------------------------------
+# The routed database with its extracted parasitics once it exists, else the
+# placed one with parasitics estimated from placement.
+POWER_STAGE ?= $(if $(wildcard $(BUILD_DIR)/route/$(DESIGN).spef),route,place_detail)
+POWER_DEF   ?= $(BUILD_DIR)/$(POWER_STAGE)/$(DESIGN).def
+POWER_SPEF  ?= $(if $(filter route,$(POWER_STAGE)),$(BUILD_DIR)/route/$(DESIGN).spef)
+POWER_DIR   ?= $(CHECK_DIR)/power_ratios
+
+POWER_RUNS          := workload one_link idle
+POWER_SCOPE         := power_trace_tb/bench/dut
+POWER_IDLE_MAX      := 18
+POWER_ONE_LINK_MAX  := 48
+POWER_ANNOTATED_MIN := 95
+
+# The idle window starts after the gain loop has settled on noise and ends
+# before the bench turns link 2 off at about 15 us.
+POWER_IDLE_SETTLE_NS ?= 2000
+POWER_IDLE_LENGTH_NS ?= 4000
+
+POWER_BENCH = $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*_pkg.sv)) tb/lovage_agc_tb.sv \
+              tests/power_trace_tb.sv
+POWER_RTL   = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+              tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x128.sv
+POWER_CELLS = $(foreach flavour,R L SL,$(POWER_DIR)/cells/asap7_cells_$(flavour).v)
+
+# $(call power_parallel,COMMAND) runs COMMAND once for each run (as $$run)
+# side by side and fails if any of them fails.
+define power_parallel
+	pids=""; \
+	for run in $(POWER_RUNS); do \
+	    ( $(1) ) & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do \
+	    wait $$pid || status=1; \
+	done; \
+	exit $$status
+endef
+
+# ---------------------------------------------------------------------------
+# Power ratios
+# ---------------------------------------------------------------------------
+# Each netlist run goes on to the bench's end, so its trace is cut at
+# $$dumpoff. What follows would stretch the trace to the end of the run.
+power-ratios:
+	rm -rf $(POWER_DIR)
+	mkdir -p $(POWER_DIR)/rtl $(POWER_DIR)/netlist
+	test -f $(POWER_DEF) || { echo "power-ratios: FAIL no layout $(POWER_DEF)"; exit 1; }
+	test -z "$(POWER_SPEF)" || test -f "$(POWER_SPEF)" || { echo "power-ratios: FAIL no $(POWER_SPEF)"; exit 1; }
+	@echo "power-ratios: layout $(POWER_DEF), parasitics $(if $(POWER_SPEF),$(POWER_SPEF),estimated from placement)"
+
+	# Netlist of the layout
+	POWER_DEF=$(POWER_DEF) POWER_NETLIST=$(POWER_DIR)/netlist/$(DESIGN).v \
+	    openroad -no_init -threads 1 -exit scripts/power_netlist.tcl > $(POWER_DIR)/netlist/netlist.log 2>&1 \
+	    || { tail -5 $(POWER_DIR)/netlist/netlist.log; exit 1; }
+	scripts/kit_cell_models.sh $(POWER_DIR)/cells 0.02
+	printf '%s\n' $(POWER_RTL) $(POWER_BENCH) > $(POWER_DIR)/rtl/files.f
+	printf '%s\n' $(POWER_CELLS) tb/fakeram_256x128.sv $(POWER_DIR)/netlist/$(DESIGN).v \
+	    $(sort $(wildcard rtl/*_pkg.sv)) $(POWER_BENCH) > $(POWER_DIR)/netlist/files.f
+
+	# Windows from the RTL runs
+	$(call power_parallel,timeout $(POWER_TIMEOUT) \
+	    $(call power_sim_command,$(POWER_DIR)/rtl/files.f,power_trace_tb,+test=$$run +period_ns=0.625) \
+	    > $(POWER_DIR)/rtl/$$run.log 2>&1)
+	for run in $(POWER_RUNS); do \
+	    $(PYTHON) scripts/power_ratios.py window --log $(POWER_DIR)/rtl/$$run.log --run $$run \
+	        --idle-settle-ns $(POWER_IDLE_SETTLE_NS) --idle-length-ns $(POWER_IDLE_LENGTH_NS) \
+	        > $(POWER_DIR)/$$run.window || { cat $(POWER_DIR)/$$run.window; exit 1; }; \
+	    echo "power-ratios: $$run window $$(cat $(POWER_DIR)/$$run.window) ns"; \
+	done
+
+	# Netlist runs traced over their windows
+	$(call power_parallel,read from to < $(POWER_DIR)/$$run.window; \
+	    timeout $(POWER_TIMEOUT) \
+	    $(call power_sim_command,$(POWER_DIR)/netlist/files.f,power_trace_tb,+test=$$run +period_ns=0.625 \
+	        +trace=$(POWER_DIR)/netlist/$$run.raw.vcd +trace_from_ns=$$from +trace_to_ns=$$to) \
+	    > $(POWER_DIR)/netlist/$$run.log 2>&1)
+
+	for run in $(POWER_RUNS); do \
+	    sed '/^\$$dumpoff/,$$d' $(POWER_DIR)/netlist/$$run.raw.vcd > $(POWER_DIR)/netlist/$$run.vcd || exit 1; \
+	    rm $(POWER_DIR)/netlist/$$run.raw.vcd; \
+	done
+
+	# Power of each run
+	$(call power_parallel,POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SCOPE=$(POWER_SCOPE) \
+	    POWER_VCD=$(POWER_DIR)/netlist/$$run.vcd \
+	    openroad -no_init -threads 1 -exit scripts/power_report.tcl > $(POWER_DIR)/$$run.power.log 2>&1)
+
+	$(PYTHON) scripts/power_ratios.py judge --idle-max $(POWER_IDLE_MAX) --one-link-max $(POWER_ONE_LINK_MAX) \
+	    --annotated-min $(POWER_ANNOTATED_MIN) \
+	    $(foreach run,$(POWER_RUNS),--run $(run),$(POWER_DIR)/$(run).power.log,$(POWER_DIR)/netlist/$(run).log,$(POWER_DIR)/rtl/$(run).log,$(POWER_DIR)/netlist/$(run).vcd,$$(cat $(POWER_DIR)/$(run).window | tr ' ' ','))
