@@ -9,24 +9,29 @@ Lovage-AGC Runs
 1. Runs
 =======
 
-Each run that decided something has a record in this folder. The table below
-gives the stage that each reached and its figures. Timing is at the slow
-corner with ideal clocks, 5% derates and the uncertainties of the
-specification. Overflow is that of global placement, and area is the design
-area after detailed placement (cells, taps and macros). n/a marks a figure
-that the run did not reach or did not record.
+Each run that decided something has a record in this folder. Every run uses 5% derates
+and the uncertainties of the specification. Overflow is that of global
+placement up to run 05 and of global routing after it, in gcell edges over
+the adjusted capacity. Area is the design area reported by the stage (cells,
+taps and macros). n/a marks a figure that the run did not reach or did not
+record.
 
-======  =========================  ==============  =========  ============  ========  ========  =====  ===============
-Run     Change                     Stage reached   WNS (ps)   TNS (ps)      Hold      Overflow  DRC    Area (um2)
-======  =========================  ==============  =========  ============  ========  ========  =====  ===============
-01      Trial synthesis, E = 32,   synthesis       n/a        n/a           n/a       n/a       n/a    n/a (135,314
-        16, 16 with gating                                                                           cells at 32)
-02      First full RTL placement   detailed place  -160.6     -86,762.7     7.7       0.100     n/a    33,105 (70.3%)
-03      scan_en at shift rate,     detailed place  -35.0      -3,866.6      n/a       n/a       n/a    33,311 (61.7%)
-        port buffers, outline
-04      LVT scan flops             detailed place  -13.6      -29.3         26.1      n/a       n/a    33,281 (61.7%)
-05      make ci-flow               detailed place  -24.9      -674.2        24.4      0.099     n/a    33,212 (61.4%)
-======  =========================  ==============  =========  ============  ========  ========  =====  ===============
+The figures of each run are given in the following table. Timing is at the
+slow corner with ideal clocks up to run 05 and with the built tree and
+extracted parasitics from run 06 on, where hold is the worst of both corners.
+
+======  =============================  ==============  ========  ===========  ========  ==========  =====  ===============
+Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Hold      Overflow    DRC    Area (um2)
+======  =============================  ==============  ========  ===========  ========  ==========  =====  ===============
+01      Trial syntheses                synthesis       n/a       n/a          n/a       n/a         n/a    n/a
+02      First full RTL placement       detailed place  -160.6    -86,762.7    7.7       0.100       n/a    33,105 (70.3%)
+03      scan_en at shift rate, ports   detailed place  -35.0     -3,866.6     n/a       n/a         n/a    33,311 (61.7%)
+04      LVT scan flops                 detailed place  -13.6     -29.3        26.1      n/a         n/a    33,281 (61.7%)
+05      make ci-flow                   detailed place  -24.9     -674.2       24.4      0.099       n/a    33,212 (61.4%)
+06      Clock tree, reset bound        detailed route  -1.5      -1.5         -3.3      2 edges     1      35,726
+07      Routed ECO                     ECO, GDS        3.9       0.0          12.1      5 edges     0      36,000
+08      Power ratios, first run        failed          n/a       n/a          n/a       n/a         n/a    n/a
+======  =============================  ==============  ========  ===========  ========  ==========  =====  ===============
 
 2. Records
 ==========
@@ -41,3 +46,8 @@ Run     Change                     Stage reached   WNS (ps)   TNS (ps)      Hold
   pipeline changes that would remove them.
 - 05_ci_flow.rst: the CI flow target with the early sign-off run and the
   equivalence proof.
+- 06_clock_tree_and_reset_bound.rst: the clock insertion delay and the bound
+  on the raw resets, taken from 469 ps to 367 ps routed.
+- 07_routed_eco.rst: the ECO stage on the routed database and the GDS.
+- 08_power_ratios.rst: the first run of the power-ratio check, which failed
+  on its own activity bar.
