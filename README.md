@@ -15,7 +15,7 @@ on a 400 MHz fabric clock.
 
 The design is not signed off: the whole sign-off command has not yet been run
 on the routed database. The figures below come from the flow's own reports of
-commit `COMMIT` (runs 06 and 07) and from the bench, unless a row names
+commit `ea5e3ad` (runs 06 and 07) and from the bench, unless a row names
 another source. Timing figures rest on the typical-only SRAM view derated by
 10% and are estimates until the sign-off run.
 
