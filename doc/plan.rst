@@ -27,8 +27,11 @@ Specification. This document defines the processing bit-exactly, derives the
 main sizes and budgets, and gives the floorplan and clocking.
 
 The number of correlation engines per lane, ENGINES (E below), is the sizing
-parameter. It is fixed from the placed instance count as described in
-section 7.1.
+parameter, accepted from 16 to 64. Trial synthesis gave 135,314 cells at
+E = 32 and 95,246 at E = 16 with clock-gate inference, because the fixed part
+came to about twice its estimate. E is therefore 16, the value whose placed
+count comes nearest the planned 80,000 instances, and a search covers 64
+hypotheses. The counts are recorded with the runs (runs/).
 
 2. Function
 ===========
