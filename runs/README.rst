@@ -31,6 +31,7 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 06      Clock tree, reset bound        detailed route  -1.5      -1.5         -3.3      2 edges     1      35,726
 07      Routed ECO                     ECO, GDS        3.9       0.0          12.1      5 edges     0      36,000
 08      Power ratios, first run        failed          n/a       n/a          n/a       n/a         n/a    n/a
+09      First whole sign-off run       stopped         met       n/a          met       n/a         n/a    n/a
 ======  =============================  ==============  ========  ===========  ========  ==========  =====  ===============
 
 2. Records
@@ -51,3 +52,5 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 - 07_routed_eco.rst: the ECO stage on the routed database and the GDS.
 - 08_power_ratios.rst: the first run of the power-ratio check, which failed
   on its own activity bar.
+- 09_first_signoff_run.rst: the first whole sign-off run, stopped after 28
+  minutes, with the checks that it reached.

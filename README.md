@@ -13,15 +13,18 @@ on a 400 MHz fabric clock.
 
 ![Routed lovage_agc](doc/images/routed.png)
 
-The design is not signed off: the whole sign-off command has not yet been run
-on the routed database. The figures below come from the flow's own reports of
+The design is not signed off. A first whole sign-off run on the routed
+database (runs 09) was stopped before its verdict; of the checks it reached,
+slack, corners, parasitics, power, placement, grid, macros, LVS, equivalence,
+size, bench and coverage passed, and structure, crossings and electrical
+failed on the items listed in signoff/pending. The figures below come from the flow's own reports of
 commit `ea5e3ad` (runs 06 and 07) and from the bench, unless a row names
 another source. Timing figures rest on the typical-only SRAM view derated by
 10% and are estimates until the sign-off run.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| clk_core setup, slow corner | 0.625 ns | WNS +3.9 ps routed | runs 07 |
+| clk_core setup, slow corner | 0.625 ns | WNS +3.9 ps routed; sign-off slack passed | runs 07, 09 |
 | Hold, slow and fast corners | 0 ps | +12.1 ps routed | runs 07 |
 | Router violations | 0 | 0 | runs 07 |
 | Core insertion delay | at most 380 ps | 363.7 ps routed | runs 07, clock check |
@@ -51,8 +54,9 @@ flow's reports, the GDS and hand-off views, the equivalence proof of the
 placed netlist against the RTL, and the own checks for reset, scan shift, idle
 toggles and cell shares.
 
-Open: the whole sign-off run in both modes (timing, electrical, DRC, LVS,
-power and IR by the sign-off command), the power ratios (the check exists but
+Open: a complete sign-off run in both modes (gate-level simulation, DRC,
+routing, IR, clocks and the constraint checks were not reached, and
+structure, crossings and electrical failed), the power ratios (the check exists but
 its first run annotated too few pins, see signoff/pending), RTL freeze, and
 the placed instance count, which is above the plan's 80,000 even at the
 lowest engine count. Four mutants of the general draw survive, three of which
