@@ -5,6 +5,7 @@
     "rtl/lovage_tables_pkg.sv",
     "rtl/sync_cell.sv",
     "rtl/clock_gate.sv",
+    "rtl/reset_bypass.sv",
     "rtl/sample_ram.sv",
     "rtl/link_capture.sv",
     "rtl/link_detector.sv",
