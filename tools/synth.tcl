@@ -43,8 +43,10 @@ read_rtl -top lovage_agc [split [string trim [read [open $file_list]]] "\n"]
 # ---------------------------------------------------------------------------
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Always-enabled clock gates would otherwise be removed.
+# Always-enabled clock gates would otherwise be removed. The reset bypass
+# cells must stay one selecting gate for the crossing check.
 set_dont_touch [get_cells -hierarchical *u_icg]
+set_dont_touch [get_cells -hierarchical {*u_raw_invert *u_mode_invert *u_select}]
 
 # Load enables become clock gates, so that idle registers stop their clocks.
 # The gate's test input is tied low here and taken to scan_en by the scan stitch.
