@@ -17,8 +17,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # ---------------------------------------------------------------------------
 # Drivers and loads
 # ---------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_core clk_fabric}]
+# Timing views leave the drivers out, because the model would otherwise count
+# the driving cell into every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_core clk_fabric}]
+}
 set_load 10 [all_outputs]
 
 # ---------------------------------------------------------------------------

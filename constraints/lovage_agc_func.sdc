@@ -63,11 +63,22 @@ set_input_delay  {*}$fabric_outside -min 0    [get_ports -filter "direction == i
 set_output_delay {*}$fabric_outside -max 1250 [get_ports -filter "direction == output" {ahb_*}]
 set_output_delay {*}$fabric_outside -min 0    [get_ports -filter "direction == output" {ahb_*}]
 
-# Scan ports at 20% of the core period
-set_input_delay  {*}$core_outside -max 125 [get_ports -filter "direction == input" {scan_*}]
-set_input_delay  {*}$core_outside -min 0   [get_ports -filter "direction == input" {scan_*}]
-set_output_delay {*}$core_outside -max 125 [get_ports {scan_out*}]
-set_output_delay {*}$core_outside -min 0   [get_ports {scan_out*}]
+# Scan ports at 20% of their chain's clock period. The last chain holds the
+# fabric registers, so its ports are timed against clk_fabric.
+set core_scan_ports {scan_en}
+for {set chain 0} {$chain < 43} {incr chain} {
+    lappend core_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set fabric_scan_ports {scan_in[43] scan_out[43]}
+
+set_input_delay  {*}$core_outside   -max 125 [get_ports -filter "direction == input" $core_scan_ports]
+set_input_delay  {*}$core_outside   -min 0   [get_ports -filter "direction == input" $core_scan_ports]
+set_output_delay {*}$core_outside   -max 125 [get_ports -filter "direction == output" $core_scan_ports]
+set_output_delay {*}$core_outside   -min 0   [get_ports -filter "direction == output" $core_scan_ports]
+set_input_delay  {*}$fabric_outside -max 500 [get_ports -filter "direction == input" $fabric_scan_ports]
+set_input_delay  {*}$fabric_outside -min 0   [get_ports -filter "direction == input" $fabric_scan_ports]
+set_output_delay {*}$fabric_outside -max 500 [get_ports -filter "direction == output" $fabric_scan_ports]
+set_output_delay {*}$fabric_outside -min 0   [get_ports -filter "direction == output" $fabric_scan_ports]
 
 # ---------------------------------------------------------------------------
 # Asynchronous resets
@@ -81,11 +92,5 @@ set_input_delay 0 -clock clk_fabric [get_ports rst_fabric_n]
 # The raw resets reach only the asynchronous clears of the reset synchronizers
 # and of the core-in-reset flag while test_mode is low. Their release is
 # synchronized, so the path is bounded to one core period and has no hold check.
-# Synthesis folds each test_mode bypass into one complex gate with the delayed
-# reset, and the timer does not see that test_mode at 0 blocks the raw reset
-# there, so the bound also covers paths into every synchronously reset
-# register. Those need no exception of their own, since they meet it with
-# room, and a false path on them would keep synthesis from gating any register
-# with a reset.
 set_max_delay -ignore_clock_latency 625 -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -32,17 +32,23 @@ source /opt/signoff/sdc.tcl
 set core_outside   [at_mean_arrival clk_core]
 set fabric_outside [at_mean_arrival clk_fabric]
 
-# Core-side ports
-set core_inputs  [get_ports -filter "direction == input" {smp* res* scan_in* rst_core_n}]
-set core_outputs [get_ports -filter "direction == output" {gain* res* scan_out*}]
+# Core-side ports. The last scan chain holds the fabric registers.
+set core_scan_ports {scan_en}
+for {set chain 0} {$chain < 43} {incr chain} {
+    lappend core_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set fabric_scan_ports {scan_in[43] scan_out[43]}
+
+set core_inputs  [get_ports -filter "direction == input" [concat {smp* res* rst_core_n} $core_scan_ports]]
+set core_outputs [get_ports -filter "direction == output" [concat {gain* res*} $core_scan_ports]]
 set_input_delay  {*}$core_outside -max 2500 $core_inputs
 set_input_delay  {*}$core_outside -min 0    $core_inputs
 set_output_delay {*}$core_outside -max 2500 $core_outputs
 set_output_delay {*}$core_outside -min 0    $core_outputs
 
-# Register bus and fabric reset
-set fabric_inputs  [get_ports -filter "direction == input" {ahb_* rst_fabric_n}]
-set fabric_outputs [get_ports -filter "direction == output" {ahb_*}]
+# Register bus, fabric reset and fabric scan chain
+set fabric_inputs  [get_ports -filter "direction == input" [concat {ahb_* rst_fabric_n} $fabric_scan_ports]]
+set fabric_outputs [get_ports -filter "direction == output" [concat {ahb_*} $fabric_scan_ports]]
 set_input_delay  {*}$fabric_outside -max 2500 $fabric_inputs
 set_input_delay  {*}$fabric_outside -min 0    $fabric_inputs
 set_output_delay {*}$fabric_outside -max 2500 $fabric_outputs
