@@ -560,11 +560,17 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 # A delay buffer's output net takes over the wide rule of the tap net that it
 # was cut from, and two wide wires of one short net broke M6 spacing. Only the
 # trunk and H-tree nets keep the rule.
+set delay_buffers {}
 foreach inst [$block getInsts] {
     if {![string match clock_delay_buffer* [$inst getName]]} continue
+    lappend delay_buffers [$inst getName]
     set net [[$inst findITerm Y] getNet]
     if {$net ne "NULL"} { $net setNonDefaultRule NULL }
 }
+
+# The wide tap wire could not reach the input of a delay buffer abutted on
+# both sides, so each delay buffer keeps a free site beside it.
+set_placement_padding -instances [get_cells $delay_buffers] -left 1 -right 1
 set_dont_touch [get_cells $tree_buffers]
 set_dont_touch [get_nets $clock_trunk_nets]
 report_clock_latency -clocks clk_core -scenes slow -digits 1

@@ -5,6 +5,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source scripts/clock_report.tcl
+source flow/reroute.tcl
 set_thread_count $threads
 read_db $build_dir/route/$design.odb
 set ::clock_tree_built 1
@@ -48,11 +49,20 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 set held {}
+set added {}
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} {
         dict set held [$inst getName] [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
+    } elseif {[[$inst getMaster] getType] eq "CORE"} {
+        lappend added [$inst getName]
     }
+}
+
+# A hold buffer abutted to a held cell left the router no access to the pin
+# between them, so each new cell keeps a free site on both sides.
+if {[llength $added]} {
+    set_placement_padding -instances [get_cells $added] -left 1 -right 1
 }
 detailed_placement
 dict for {name status} $held {
@@ -90,6 +100,8 @@ global_route -end_incremental
 set trunk_nets [lmap net [get_nets {clk_core clock_trunk_* clock_htree_*}] { get_full_name $net }]
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -first_nets $trunk_nets
+route_violations_again $reports/drc.rpt
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

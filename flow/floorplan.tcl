@@ -113,7 +113,9 @@ proc port_names {patterns} {
     lmap port [get_ports $patterns] { get_name $port }
 }
 
-set north_x0 [expr {ceil($macros_east) + 1.0}]
+# North pins stand clear of the last SRAM column. Wires from pins at its corner
+# turned west along the core edge and overflowed the rows beside it.
+set north_x0 [expr {ceil($macros_east) + $north_pin_margin}]
 set east_end [expr {$die_x1 - $corner_pin_span}]
 set_io_pin_constraint -pin_names [port_names $pins_west] -region left:*
 set_io_pin_constraint -pin_names [port_names $pins_east] -region right:*

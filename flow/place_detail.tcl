@@ -19,6 +19,15 @@ set_max_fanout $max_fanout [current_design]
 # Ports drive and load through buffers of their own, placed at the pins, so
 # that a port's slew and the wire to its register are repaired like any net.
 buffer_ports -inputs -outputs
+
+# Repair would fold a port buffer into the logic behind it, so the nets between
+# ports and their buffers are held.
+set port_nets {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    lappend port_nets [get_full_name $port]
+}
+set_dont_touch [get_nets $port_nets]
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 

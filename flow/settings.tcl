@@ -49,6 +49,7 @@ set pins_north         {ahb_* scan_* test_mode}
 set pins_north_east    {clk_fabric rst_fabric_n}
 set pins_south_east    {clk_core rst_core_n}
 set corner_pin_span    6.0
+set north_pin_margin   10.0
 
 # Routing
 set min_routing_layer  M1
@@ -141,7 +142,7 @@ set clock_routing_hook tools/clock_routing.tcl
 # Global routing overflowed by one track at two gcell edges above the corners
 # of the north macros, with 0.2 on M4 and 0.1 on M6, where detailed routing
 # had room to spare.
-set route_adjustment   {M2 0.4 M3 0.35 M4 0.15 M5 0.15 M6 0.05 M7 0.1}
+set route_adjustment   {M2 0.4 M3 0.35 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
 set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set rc_rules           $platform/rcx_patterns.rules
