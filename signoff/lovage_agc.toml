@@ -2,13 +2,14 @@
 # lovage_agc.toml  Sign-off configuration of the lovage_agc block
 # ---------------------------------------------------------------------------
 
-include  = "signoff/lovage_agc.limits.toml"
+include  = ["signoff/lovage_agc.limits.toml", "signoff/lovage_agc.sources.toml"]
 design   = "design.json"
 patience = 3
 
 [files]
 synth = "build/lovage_agc/synth/lovage_agc.v"
-def   = "build/lovage_agc/place_detail/lovage_agc.def"
+def   = "build/lovage_agc/finish/lovage_agc.def"
+gds   = "build/lovage_agc/finish/lovage_agc.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -36,6 +37,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# ---------------------------------------------------------------------------
+# Unread inputs
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[15]"]
+reason = "bursts are taken as single transfers and protection is ignored, htrans[1] alone tells an active transfer, and no register field holds bit 15"
 
 # ---------------------------------------------------------------------------
 # Crossings
