@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# Makefile  Build of lovage_agc from RTL to placement
+# Makefile  Build, views and sign-off of lovage_agc
 # ---------------------------------------------------------------------------
 
 DESIGN    := lovage_agc
@@ -125,8 +125,10 @@ check_floorplan: $(PLACE_DETAIL_DONE)
 early: $(PLACE_DETAIL_DONE)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
-# The netlist written from the placed database against the RTL
-equivalence: $(PLACE_DETAIL_DONE)
+# The netlist of the routed database against the RTL
+EQUIVALENCE_NETLIST := $(BUILD_DIR)/finish/$(DESIGN).v
+
+equivalence: $(FINISH_DONE)
 	$(equivalence_steps)
 
 # ---------------------------------------------------------------------------
@@ -134,8 +136,9 @@ equivalence: $(PLACE_DETAIL_DONE)
 # ---------------------------------------------------------------------------
 # The steps run in this order and the first that fails stops the target.
 ci-flow:
-	$(MAKE) place
+	$(MAKE) gds
 	$(MAKE) check_floorplan
+	$(MAKE) check_route
 	$(MAKE) early
 	$(MAKE) equivalence
 
@@ -146,8 +149,8 @@ ci-function:
 	    --out build/signoff/$(DESIGN).function
 
 ci: check-tools
-	$(MAKE) ci-function
 	$(MAKE) ci-flow
+	$(MAKE) ci-function
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -157,7 +160,7 @@ clean:
 # ---------------------------------------------------------------------------
 export PYTHON
 
-LAYOUT_LATE := flow/corners.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(SDC_FILES)
+LAYOUT_LATE := flow/corners.tcl flow/reroute.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(SDC_FILES)
 
 CTS_HASH    := $(call chain_hash,$(PLACE_DETAIL_HASH),flow/cts.tcl tools/clock_routing.tcl $(LAYOUT_LATE))
 ROUTE_HASH  := $(call chain_hash,$(CTS_HASH),flow/route.tcl tools/route_checks.tcl $(LAYOUT_LATE))
@@ -168,8 +171,10 @@ CTS_DONE    := $(call stamp,cts,$(CTS_HASH))
 ROUTE_DONE  := $(call stamp,route,$(ROUTE_HASH))
 ECO_DONE    := $(call stamp,eco,$(ECO_HASH))
 FINISH_DONE := $(call stamp,finish,$(FINISH_HASH))
+VIEWS_HASH  := $(call chain_hash,$(FINISH_HASH),flow/timing_view.tcl)
+VIEWS_DONE  := $(call stamp,finish,views-$(VIEWS_HASH))
 
-.PHONY: cts route eco gds check_clock
+.PHONY: cts route eco gds views check_clock check_route signoff
 
 cts:   $(CTS_DONE)
 route: $(ROUTE_DONE)
@@ -189,6 +194,22 @@ $(ECO_DONE): | $(ROUTE_DONE)
 $(FINISH_DONE): | $(ECO_DONE)
 	$(call layout_stage,finish)
 
+# Liberty views, one corner a session
+views: $(VIEWS_DONE)
+
+$(VIEWS_DONE): | $(FINISH_DONE)
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner $(call layout_command,flow/timing_view.tcl) \
+	        > $(BUILD_DIR)/finish/timing_view_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD_DIR)/finish/timing_view_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+# Wiring, router rules and slack of the last routing stage. Misses fail unless
+# signoff/pending lists them.
+check_route: $(ECO_DONE)
+	$(PYTHON) scripts/check_route.py --log $(BUILD_DIR)/eco/eco.log --pending signoff/pending
+
 # Insertion delay and skew of clk_core on the final routed database at the slow corner
 check_clock: $(ECO_DONE)
 	CLOCK_REPORT_DB=$(BUILD_DIR)/eco/$(DESIGN).odb CLOCK_REPORT_FILE=$(BUILD_DIR)/eco/clock_check.rpt \
@@ -200,3 +221,27 @@ check_clock: $(ECO_DONE)
 include scripts/checks.mk
 
 include scripts/power.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# The block is rebuilt to GDS, then the sign-off command and the own checks
+# run. Every check runs even after a failure, and any failure fails the target.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS   := check_floorplan check_route check_clock reset-xcheck scan-shift idle-toggles \
+                gated-share slvt-share power-ratios
+
+signoff:
+	$(MAKE) gds views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Feed points of the IR check where the assumed chip grid crosses the M7 straps
+.PHONY: power-sources
+power-sources: $(PDN_DONE)
+	$(PYTHON) scripts/power_sources.py --def $(BUILD_DIR)/pdn/$(DESIGN).def --layer M7 --pitch 43.2 \
+	    --offset VDD=10.8 --offset VSS=32.4 --output signoff/$(DESIGN).sources.toml

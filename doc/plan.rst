@@ -285,6 +285,12 @@ every clock-gate enable is forced on while its domain's reset is asserted. The
 synchronizer flops are the only flops with an asynchronous clear. They are left
 off the scan chains and bypassed by ``test_mode``.
 
+The bypass of each reset is one AND-OR library cell (``reset_bypass``), kept
+through synthesis and layout. With ``test_mode`` low its select input blocks the
+raw reset. Synthesis otherwise folded the selection into the complex gates of
+every reset register, where the raw reset reached 2,103 flops and clock-gate
+enables through a consensus term that a constant select does not block.
+
 The internal core reset releases 5 to 6 core cycles (at most 3.75 ns) after
 ``rst_core_n`` rises, and the core-in-reset flag releases 3 to 5 fabric cycles
 (at least 7.5 ns) after it, so the flag always clears after the core. The
@@ -444,6 +450,24 @@ block's supply pins, with macro grids of M5 straps over every SRAM. M8 and M9
 are left to the chip grid. Static IR drop is limited to 2.5% per rail with
 2.0 mW per active SRAM. Signals and clocks route on M1 to M7.
 
+The grid's dimensions are given in the following table.
+
+==========  ==========  ==========  ==========
+Layer       Width       Pitch       Direction
+==========  ==========  ==========  ==========
+M1, M2      0.018 um    0.54 um     rails
+M5          0.12 um     5.4 um      vertical
+M6          0.288 um    5.4 um      horizontal
+M7          0.544 um    10.8 um     vertical
+==========  ==========  ==========  ==========
+
+The chip grid is assumed to run M8 straps of each supply every 43.2 um (four
+M7 pitches), VDD from y = 10.8 um and VSS from y = 32.4 um. The drop is judged
+with feed points where those straps cross the block's M7 straps of the same
+net, 125 for VDD and 104 for VSS. ``scripts/power_sources.py`` derives them
+from the grid's DEF into ``signoff/lovage_agc.sources.toml``, and
+``make power-sources`` rebuilds that file.
+
 7. Clock structure
 ==================
 
@@ -493,9 +517,16 @@ gate takes ``scan_en`` on its test input.
 ===========
 
 The configuration is ``signoff/lovage_agc.toml``, which includes the locked
-limits ``signoff/lovage_agc.limits.toml``. The project's own scripts cover the
-targets that the sign-off command does not measure: the four-state reset run,
-the scan shift through every chain, insertion delay and skew, utilization and
-outline, the SLVT share, the gated share, the idle toggles on engine and
-derotator inputs, and the power ratios.
+limits ``signoff/lovage_agc.limits.toml`` and the generated feed points. It
+judges the routed database (the finish stage's DEF and GDS) in the modes
+``func`` and ``shift``. The block is one flat level, so the command's timing is
+already flat and no separate flat-timing run exists.
+
+The project's own scripts cover the targets that the sign-off command does not
+measure: the four-state reset run, the scan shift through every chain of the
+routed netlist, insertion delay and skew, utilization and outline, the SLVT
+share, the gated share, the idle toggles on engine and derotator inputs, and
+the power ratios. ``make signoff`` rebuilds the block to GDS and runs the
+command and all of these scripts. Items that still miss stand in
+``signoff/pending``.
 

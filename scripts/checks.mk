@@ -46,9 +46,9 @@ reset-xcheck:
 	@echo "reset-xcheck: PASS no unknown control output after any reset of $(XCHECK_RTL_DIR)"
 
 # ---------------------------------------------------------------------------
-# Scan shift through every chain of the placed netlist
+# Scan shift through every chain of the routed netlist
 # ---------------------------------------------------------------------------
-SCAN_NETLIST ?= $(BUILD_DIR)/place_detail/$(DESIGN).v
+SCAN_NETLIST ?= $(BUILD_DIR)/finish/$(DESIGN).v
 SCAN_TABLE   ?= $(BUILD_DIR)/scan_stitch/scan_chains.tsv
 SCAN_COUNT   ?= 44
 SCAN_DIR     ?= $(CHECK_DIR)/scan_shift
@@ -108,7 +108,7 @@ idle-toggles:
 # ---------------------------------------------------------------------------
 # Gated flop share and SLVT share of the layout
 # ---------------------------------------------------------------------------
-SHARE_DEF ?= $(BUILD_DIR)/place_detail/$(DESIGN).def
+SHARE_DEF ?= $(BUILD_DIR)/finish/$(DESIGN).def
 SHARE_LEF  = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
              $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 

@@ -1,0 +1,30 @@
+# ---------------------------------------------------------------------------
+# timing_view.tcl  Liberty view of the routed block at one corner
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+set_thread_count $threads
+
+# One corner a session, since with both loaded the fast view took the slow
+# clock-to-output delays.
+set corner  $::env(VIEW_CORNER)
+set process [dict get {slow SS fast FF} $corner]
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO_%_#_nldm_211120.lib.gz INVBUF_%_#_nldm_220122.lib.gz OA_%_#_nldm_211120.lib.gz
+                   SIMPLE_%_#_nldm_211120.lib.gz SEQ_%_#_nldm_220123.lib} {
+        read_liberty $lib_dir/asap7sc7p5t_[string map [list % $vt # $process] $group]
+    }
+}
+read_liberty $lib_dir/$macro_master.lib
+
+read_db $build_dir/eco/$design.odb
+
+# The constraints leave the port drivers out of a timing view.
+set ::env(TIMING_VIEW) 1
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+read_spef $build_dir/finish/${design}_$corner.spef
+
+write_timing_model -library_name ${design}_$corner $build_dir/finish/${design}_$corner.lib
