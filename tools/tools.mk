@@ -25,7 +25,7 @@ check-tools:
 # ---------------------------------------------------------------------------
 # The proof runs in two jobs. eqcheck_synth.yaml proves the synthesized netlist
 # against the RTL with the stages and hints of synthesis. eqcheck_placed.yaml
-# proves the placed netlist against the synthesized one register by register.
+# proves the routed netlist against the synthesized one register by register.
 # The placed netlist against the RTL in one job found no relation for the
 # scan flops within 1,500 s.
 #
@@ -62,13 +62,15 @@ define equivalence_steps
 	done
 	$(GATESYN) ref --top $(DESIGN) --threads $(THREADS) \
 	    --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	    --lib $(EQUIVALENCE_DIR)/in/lib/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib \
+	    --lib $(EQUIVALENCE_DIR)/in/lib/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib \
 	    --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
 	    --remove-port scan_out --findings $(EQUIVALENCE_DIR)/in/reference.findings \
 	    -o $(EQUIVALENCE_DIR)/in/reference.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/reference.log 2>&1 \
 	    || (tail -5 $(EQUIVALENCE_DIR)/reference.log; exit 1)
 	$(call without_scan_out,$(BUILD_DIR)/synth/$(DESIGN).v,$(EQUIVALENCE_DIR)/in/synthesized.v)
-	$(call without_scan_out,$(PLACED_NETLIST),$(EQUIVALENCE_DIR)/in/placed.v)
+	$(call without_scan_out,$(EQUIVALENCE_NETLIST),$(EQUIVALENCE_DIR)/in/final.v)
 	cp -r $(BUILD_DIR)/synth/hints $(EQUIVALENCE_DIR)/in/hints
 	$(call equivalence_job,synth)
-	$(call equivalence_job,placed)
+	$(call equivalence_job,final)
 endef
