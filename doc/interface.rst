@@ -216,8 +216,9 @@ of the Lovage-AGC Plan, section 2.
 =============================
 
 A write to a core-side register is applied in the core at most 12 core cycles
-plus 4 fabric cycles after its data phase. It affects every decision made after
-it is applied. For a decision made while it is being applied the order is free,
+plus 4 fabric cycles after its data phase. All bits of the register change in
+one core cycle, so no decision sees a mix of old and new fields. A write
+affects every decision made after it is applied. For a decision made while it is being applied the order is free,
 so a gain-table write while the AGC runs gives a step either the old or the new
 code, and a threshold write applies to the current window or the next one.
 Writes are applied in the order in which they were made.
@@ -296,8 +297,7 @@ core. The fabric logic enters reset at the second fabric clock edge after
 reset, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, except in the data phase
 of a transfer whose address phase ended in reset. The raw reset reaches no
 output directly, because it is asynchronous to every register behind the
-ports. Such a transfer is held
-with ``ahb_hreadyout`` = 0 until the logic leaves reset and then receives the
+ports. Such a transfer is held with ``ahb_hreadyout`` = 0 until the logic leaves reset and then receives the
 two-cycle ERROR response. A transfer still waiting when the fabric logic enters
 reset is abandoned. The first transfer whose address phase ends after that
 is served normally.
@@ -307,4 +307,9 @@ is served normally.
 
 With ``test_mode`` = 1 the reset synchronizers are bypassed and both internal
 resets follow their ports directly, so that the scan tester controls them.
+Nothing else changes, and with ``scan_en`` = 0 the block works as in
+functional operation. The fabric logic is then in reset exactly while
+``rst_fabric_n`` is 0. A transfer whose address phase ends in that time is held
+and answered with the two-cycle ERROR of section 6.3, and a transfer whose
+address phase ends at the first fabric edge after the rise is served.
 
