@@ -15,11 +15,11 @@ POWER_TIMEOUT ?= 3000
 # ---------------------------------------------------------------------------
 # Layout and limits
 # ---------------------------------------------------------------------------
-# The routed database with its extracted parasitics once it exists, else the
-# placed one with parasitics estimated from placement.
-POWER_STAGE ?= $(if $(wildcard $(BUILD_DIR)/route/$(DESIGN).spef),route,place_detail)
-POWER_DEF   ?= $(BUILD_DIR)/$(POWER_STAGE)/$(DESIGN).def
-POWER_SPEF  ?= $(if $(filter route,$(POWER_STAGE)),$(BUILD_DIR)/route/$(DESIGN).spef)
+# The finished database after the ECO. The kit has a single set of extraction
+# rules, so the slow and fast parasitics of that stage are the same file. An
+# empty POWER_SPEF estimates parasitics from placement instead.
+POWER_DEF   ?= $(BUILD_DIR)/finish/$(DESIGN).def
+POWER_SPEF  ?= $(BUILD_DIR)/finish/$(DESIGN)_slow.spef
 POWER_DIR   ?= $(CHECK_DIR)/power_ratios
 
 POWER_RUNS          := workload one_link idle
@@ -36,7 +36,7 @@ POWER_IDLE_LENGTH_NS ?= 4000
 POWER_BENCH = $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*_pkg.sv)) tb/lovage_agc_tb.sv \
               tests/power_trace_tb.sv
 POWER_RTL   = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-              tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x128.sv
+              $(sort $(wildcard tb/*_ASAP7_75t_*.sv)) tb/fakeram_256x128.sv
 POWER_CELLS = $(foreach flavour,R L SL,$(POWER_DIR)/cells/asap7_cells_$(flavour).v)
 
 # $(call power_parallel,COMMAND) runs COMMAND once for each run (as $$run)
@@ -98,9 +98,16 @@ power-ratios:
 	    rm $(POWER_DIR)/netlist/$$run.raw.vcd; \
 	done
 
+	# Net activity of each trace
+	$(call power_parallel,read from to < $(POWER_DIR)/$$run.window; \
+	    $(PYTHON) scripts/power_ratios.py activity --run $$run --trace $(POWER_DIR)/netlist/$$run.vcd \
+	        --scope $(POWER_SCOPE) --window $$from $$to --out $(POWER_DIR)/$$run.activity.tcl \
+	        > $(POWER_DIR)/$$run.activity.log 2>&1; \
+	    status=$$?; cat $(POWER_DIR)/$$run.activity.log; exit $$status)
+
 	# Power of each run
-	$(call power_parallel,POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SCOPE=$(POWER_SCOPE) \
-	    POWER_VCD=$(POWER_DIR)/netlist/$$run.vcd \
+	$(call power_parallel,POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) \
+	    POWER_ACTIVITY=$(POWER_DIR)/$$run.activity.tcl \
 	    openroad -no_init -threads 1 -exit scripts/power_report.tcl > $(POWER_DIR)/$$run.power.log 2>&1)
 
 	$(PYTHON) scripts/power_ratios.py judge --idle-max $(POWER_IDLE_MAX) --one-link-max $(POWER_ONE_LINK_MAX) \

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import collections
 import re
 import sys
 
@@ -119,6 +120,186 @@ def check_trace(run, path, start, end):
 
 
 # ---------------------------------------------------------------------------
+# Net activity of a netlist trace
+# ---------------------------------------------------------------------------
+# The trace of the flat netlist holds every net as a variable of the device's
+# scope, and read_vcd matches variables to pins only. Each net's transitions
+# and high time are counted here and handed to the power report by net name.
+UNIT_PS = {"s": 1e12, "ms": 1e9, "us": 1e6, "ns": 1e3, "ps": 1.0, "fs": 1e-3}
+NAME = re.compile(r"[^\s{}\\*?]+")
+
+
+def read_header(run, trace, path, scope):
+    words = []
+    definitions_end = False
+    for line in trace:
+        fields = line.split()
+        words.extend(fields)
+        definitions_end = definitions_end or "$enddefinitions" in fields
+        if definitions_end and words[-1] == "$end":
+            break
+    else:
+        fail(f"{run}: no end of definitions in {path}")
+
+    unit_ps = None
+    stack = []
+    nets = []
+    position = 0
+    while position < len(words):
+        end = words.index("$end", position)
+        keyword, fields = words[position], words[position + 1:end]
+        position = end + 1
+        if keyword == "$timescale":
+            match = re.fullmatch(r"(1|10|100)\s*(s|ms|us|ns|ps|fs)", " ".join(fields))
+            if not match:
+                fail(f"{run}: cannot read the time scale {' '.join(fields)} in {path}")
+            unit_ps = int(match.group(1)) * UNIT_PS[match.group(2)]
+        elif keyword == "$scope":
+            stack.append(fields[1])
+        elif keyword == "$upscope":
+            stack.pop()
+        elif keyword == "$var" and stack == scope:
+            if len(fields) not in (4, 5):
+                fail(f"{run}: cannot read the variable {' '.join(fields)} in {path}")
+            width, code, name = int(fields[1]), fields[2], fields[3]
+            bits = fields[4] if len(fields) == 5 else ""
+
+            # Escaped names lose their backslash, as in the layout's own names.
+            if name.startswith("\\"):
+                name = name[1:]
+            if not NAME.fullmatch(name):
+                fail(f"{run}: the trace name {fields[3]} cannot be matched to the layout")
+            range_match = re.fullmatch(r"\[(\d+)(?::(\d+))?\]", bits)
+            if bits and not range_match:
+                fail(f"{run}: cannot read the range {bits} of {name} in {path}")
+            if width == 1:
+                names = [f"{name}{bits}"]
+            else:
+                high, low = width - 1, 0
+                if range_match and range_match.group(2) is not None:
+                    high, low = int(range_match.group(1)), int(range_match.group(2))
+                if abs(high - low) + 1 != width:
+                    fail(f"{run}: the range {bits} of {name} does not hold {width} bits")
+                step = -1 if high >= low else 1
+                names = [f"{name}[{index}]" for index in range(high, low + step, step)]
+            nets.append((code, names))
+    if unit_ps is None:
+        fail(f"{run}: no time scale in {path}")
+    if not nets:
+        fail(f"{run}: no variables in the scope {'.'.join(scope)} of {path}")
+    return unit_ps, nets
+
+
+# A bit that changes more than once in one time step counts only its change
+# over the step, since the zero-delay run settles its logic in steps without
+# width. Unknown values count neither as transitions nor as high time.
+def activity(args):
+    run = args.run
+    start_ns, end_ns = args.window
+    scope = [part for part in re.split(r"[./]", args.scope) if part]
+    try:
+        trace = open(args.trace, errors="replace")
+    except OSError as error:
+        fail(f"{run}: cannot read {args.trace}: {error}")
+    unit_ps, nets = read_header(run, trace, args.trace, scope)
+    start = round(start_ns * 1000 / unit_ps)
+    end = round(end_ns * 1000 / unit_ps)
+
+    # Bits of the traced variables
+    names = []
+    scalars = {}
+    vectors = {}
+    for code, bits in nets:
+        indices = list(range(len(names), len(names) + len(bits)))
+        names.extend(bits)
+        (scalars if len(bits) == 1 else vectors).setdefault(code, []).append(indices)
+    repeated = sorted(name for name, uses in collections.Counter(names).items() if uses > 1)[:5]
+    if repeated:
+        fail(f"{run}: the trace names one net twice, first {' '.join(repeated)}")
+    count = len(names)
+    value = ["x"] * count
+    since = [start] * count
+    high = [0] * count
+    unknown = [0] * count
+    toggles = [0] * count
+    step_time = [-1] * count
+    step_value = ["x"] * count
+
+    def change(index, new, time):
+        if step_time[index] != time:
+            old = value[index]
+            if old == "1":
+                high[index] += time - since[index]
+            elif old == "x":
+                unknown[index] += time - since[index]
+            since[index] = time
+            step_time[index] = time
+            step_value[index] = old
+        first = step_value[index]
+        if first != "x":
+            toggles[index] += (new != "x" and new != first) - (value[index] != "x" and value[index] != first)
+        value[index] = new
+
+    # Value changes
+    known = {"0": "0", "1": "1", "x": "x", "X": "x", "z": "x", "Z": "x"}
+    time = None
+    for line in trace:
+        head = line[:1]
+        if head == "#":
+            if time is None and int(line[1:]) != start:
+                fail(f"{run}: the trace starts at {int(line[1:]) * unit_ps / 1000:.3f} ns, "
+                     f"the window at {start_ns} ns")
+            time = int(line[1:])
+            if time < start or time > end:
+                fail(f"{run}: the trace time {time * unit_ps / 1000:.3f} ns lies outside the window "
+                     f"{start_ns} to {end_ns} ns")
+        elif head in known:
+            if time is None:
+                fail(f"{run}: a value change before the first time in {args.trace}")
+            for indices in scalars.get(line[1:].strip(), ()):
+                change(indices[0], known[head], time)
+        elif head in "bB":
+            if time is None:
+                fail(f"{run}: a value change before the first time in {args.trace}")
+            bits, code = line[1:].split()
+            for indices in vectors.get(code, ()):
+                width = len(indices)
+                if len(bits) < width:
+                    fill = bits[0] if bits[0] in "xXzZ" else "0"
+                    bits = fill * (width - len(bits)) + bits
+                for index, bit in zip(indices, bits[-width:]):
+                    bit = known[bit]
+                    if bit != value[index] or step_time[index] == time:
+                        change(index, bit, time)
+        elif line.startswith("$dumpoff"):
+            fail(f"{run}: the trace goes on past $dumpoff in {args.trace}")
+        elif head in "rR":
+            fail(f"{run}: a real value in {args.trace}")
+        elif head not in "$ \n\t" and line.strip():
+            fail(f"{run}: cannot read the trace line {line.strip()[:60]}")
+    trace.close()
+    if time is None:
+        fail(f"{run}: no value changes in {args.trace}")
+    for index in range(count):
+        change(index, value[index], end)
+
+    # Activity file
+    length = end - start
+    length_ns = length * unit_ps / 1000
+    partly_unknown = sum(1 for part in unknown if part > 0)
+    with open(args.out, "w") as out:
+        out.write(f"# Net activity of the {run} run over {start_ns} to {end_ns} ns, "
+                  f"in transitions per ns and high fraction\n")
+        out.write(f"set trace_window_ns {{{start_ns} {end_ns}}}\n")
+        out.write("set trace_activity {\n")
+        for index, name in enumerate(names):
+            out.write(f"    {{{name}}} {toggles[index] / length_ns:.6g} {high[index] / length:.6f}\n")
+        out.write("}\n")
+    print(f"power_ratios: {run} trace, {count} nets of {len(nets)} variables, {sum(toggles)} transitions "
+          f"over {length_ns:.0f} ns, {partly_unknown} nets unknown for part of the window")
+
+
+# ---------------------------------------------------------------------------
 # Power report
 # ---------------------------------------------------------------------------
 def read_report(run, path, annotated_min):
@@ -129,17 +310,28 @@ def read_report(run, path, annotated_min):
             fail(f"{run}: {match.group(0)} in {path}")
 
     # Activity annotation
+    traced = re.search(r"^power_report: trace activity on (\d+) nets and (\d+) pins, (\d+) trace nets not in "
+                       r"the layout, (\d+) layout nets not traced$", text, re.MULTILINE)
+    clock = re.search(r"^power_report: clock pins with trace activity (\d+) of (\d+)$", text, re.MULTILINE)
+    if not traced or not clock:
+        fail(f"{run}: no account of the trace activity in {path}")
+    nets, traced_pins, missing, untraced = (int(value) for value in traced.groups())
     sources = {}
     for name, count in re.findall(r"^(vcd|saif|user|input|constant|clock|propagated|unannotated)\s+(\d+)$",
                                   text, re.MULTILINE):
         sources[name] = int(count)
-    if sources.get("vcd", 0) == 0 and sources.get("saif", 0) == 0:
+    if sources.get("input", 0) == 0 or "unannotated" not in sources:
         fail(f"{run}: no activity was annotated from the trace, see {path}")
+    if sources["input"] != traced_pins:
+        fail(f"{run}: {traced_pins} pins were given trace activity, the report counts {sources['input']}")
     pins = sum(sources.values())
-    annotated = pins - sources.get("unannotated", 0)
+    annotated = pins - sources["unannotated"]
     share = 100.0 * annotated / pins
     if share < annotated_min:
         fail(f"{run}: activity on {share:.1f}% of {pins} pins, at least {annotated_min}% needed")
+    clock_traced, clock_pins = int(clock.group(1)), int(clock.group(2))
+    if clock_pins == 0 or clock_traced != clock_pins:
+        fail(f"{run}: trace activity on {clock_traced} of {clock_pins} register and macro clock pins")
 
     # Groups
     table = {}
@@ -151,8 +343,13 @@ def read_report(run, path, annotated_min):
     cells = {part: sum(table[group][part] for group in CELL_GROUPS) for part in PARTS}
     if cells["total"] <= 0.0:
         fail(f"{run}: no standard-cell power in {path}")
-    parasitics = "extracted" if "parasitics extracted" in text else "estimated"
-    return {"table": table, "cells": cells, "annotated": (annotated, pins, share), "parasitics": parasitics}
+    parasitics = re.search(r"^power_report: parasitics (extracted from the routed layout \(\S+\)|estimated from "
+                           r"placement)$", text, re.MULTILINE)
+    if not parasitics:
+        fail(f"{run}: no parasitics line in {path}")
+    parasitics = parasitics.group(1)
+    return {"table": table, "cells": cells, "annotated": (annotated, pins, share), "parasitics": parasitics,
+            "nets": (nets, missing, untraced), "clock": clock_pins}
 
 
 def judge(args):
@@ -177,8 +374,11 @@ def judge(args):
         run = runs[name]
         start, end = run["window"]
         annotated, pins, share = run["annotated"]
+        nets, missing, untraced = run["nets"]
         print(f"power_ratios: {name} window {start} to {end} ns ({end - start} ns), "
               f"activity on {annotated} of {pins} pins ({share:.1f}%), netlist run {run['course']}")
+        print(f"    trace activity on {nets} nets and all {run['clock']} register and macro clock pins, "
+              f"{missing} trace nets not in the layout, {untraced} layout nets not traced")
         print(f"    {'group':<16}{'internal':>12}{'switching':>12}{'leakage':>12}{'total':>12}")
         for group in GROUPS:
             values = run["table"][group]
@@ -210,6 +410,13 @@ def main():
     parser_window.add_argument("--idle-settle-ns", type=int, default=2000)
     parser_window.add_argument("--idle-length-ns", type=int, default=4000)
 
+    parser_activity = commands.add_parser("activity")
+    parser_activity.add_argument("--run", required=True)
+    parser_activity.add_argument("--trace", required=True)
+    parser_activity.add_argument("--scope", required=True)
+    parser_activity.add_argument("--window", type=int, nargs=2, required=True, metavar=("FROM_NS", "TO_NS"))
+    parser_activity.add_argument("--out", required=True)
+
     parser_judge = commands.add_parser("judge")
     parser_judge.add_argument("--run", action="append", default=[],
                               help="NAME,REPORT,NETLIST_LOG,RTL_LOG,TRACE,FROM_NS,TO_NS")
@@ -220,6 +427,8 @@ def main():
     args = parser.parse_args()
     if args.command == "window":
         window(args)
+    elif args.command == "activity":
+        activity(args)
     else:
         judge(args)
 

@@ -49,6 +49,75 @@ if {$::env(POWER_SPEF) ne ""} {
 # ---------------------------------------------------------------------------
 # Activity
 # ---------------------------------------------------------------------------
-read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+# Every pin of a traced net takes the net's activity. Clock pins above the
+# gates keep the clock's own rate in the power analysis, and those below a
+# gate take the gated net's activity.
+source $::env(POWER_ACTIVITY)
+
+# The command scales -activity by the fastest clock, which must be clk_core.
+set core_period    [get_property [get_clocks clk_core] period]
+set core_period_ns [expr {[sta::time_ui_sta $core_period] * 1e9}]
+foreach clock [all_clocks] {
+    if {[get_property $clock period] < $core_period} {
+        error "power_report: [get_name $clock] is faster than clk_core"
+    }
+}
+
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+    dict set data_inputs [get_name $port] 1
+}
+
+# Names are matched exactly, since a pattern search for each name that is
+# missing from the layout would scan every net.
+set layout_nets {}
+foreach net [get_nets *] {
+    dict set layout_nets [get_full_name $net] $net
+}
+
+set traced_nets    {}
+set missing_nets   {}
+set annotated_pins 0
+foreach {name density duty} $trace_activity {
+    if {![dict exists $layout_nets $name]} {
+        lappend missing_nets $name
+        continue
+    }
+    set net      [dict get $layout_nets $name]
+    set activity [expr {$density * $core_period_ns}]
+    set pins [get_pins -quiet -of_objects $net]
+    if {[llength $pins] > 0} {
+        set_power_activity -pins $pins -activity $activity -duty $duty -clock clk_core
+        incr annotated_pins [llength $pins]
+    }
+    if {[dict exists $data_inputs $name]} {
+        set_power_activity -input_ports [get_ports $name] -activity $activity -duty $duty -clock clk_core
+        incr annotated_pins
+    }
+    dict set traced_nets $name 1
+}
+
+set untraced_nets {}
+foreach name [dict keys $layout_nets] {
+    if {![dict exists $traced_nets $name]} {
+        lappend untraced_nets $name
+    }
+}
+puts "power_report: trace activity on [dict size $traced_nets] nets and $annotated_pins pins,\
+      [llength $missing_nets] trace nets not in the layout, [llength $untraced_nets] layout nets not traced"
+puts "power_report: first trace nets not in the layout: [lrange $missing_nets 0 4]"
+puts "power_report: first layout nets not traced: [lrange $untraced_nets 0 4]"
+
+# Clock pins of registers and macros
+set clock_pins   [all_registers -clock_pins]
+set traced_clock 0
+foreach pin $clock_pins {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 1 && [dict exists $traced_nets [get_full_name $net]]} {
+        incr traced_clock
+    }
+}
+puts "power_report: clock pins with trace activity $traced_clock of [llength $clock_pins]"
+
 report_activity_annotation
 report_power -digits 6
