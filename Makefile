@@ -160,7 +160,7 @@ clean:
 # ---------------------------------------------------------------------------
 export PYTHON
 
-LAYOUT_LATE := flow/corners.tcl flow/reroute.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(SDC_FILES)
+LAYOUT_LATE := flow/corners.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(SDC_FILES)
 
 CTS_HASH    := $(call chain_hash,$(PLACE_DETAIL_HASH),flow/cts.tcl tools/clock_routing.tcl $(LAYOUT_LATE))
 ROUTE_HASH  := $(call chain_hash,$(CTS_HASH),flow/route.tcl tools/route_checks.tcl $(LAYOUT_LATE))

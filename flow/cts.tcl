@@ -345,7 +345,9 @@ set_dont_touch [get_nets $upper_nets]
 # the spacing table asks of a wide wire.
 set rule_layers [string map {- :} $trunk_layers]
 create_ndr -name $clock_rule -width [list $rule_layers $clock_rule_width] -spacing [list $rule_layers $clock_rule_space]
-foreach net $clock_trunk_nets {
+# The tap nets keep the default rule. A wide tap wire twice failed to reach
+# the input of a delay buffer placed between two abutted cells.
+foreach net $upper_nets {
     assign_ndr -ndr $clock_rule -net $net
 }
 source $clock_routing_hook
@@ -560,17 +562,11 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 # A delay buffer's output net takes over the wide rule of the tap net that it
 # was cut from, and two wide wires of one short net broke M6 spacing. Only the
 # trunk and H-tree nets keep the rule.
-set delay_buffers {}
 foreach inst [$block getInsts] {
     if {![string match clock_delay_buffer* [$inst getName]]} continue
-    lappend delay_buffers [$inst getName]
     set net [[$inst findITerm Y] getNet]
     if {$net ne "NULL"} { $net setNonDefaultRule NULL }
 }
-
-# The wide tap wire could not reach the input of a delay buffer abutted on
-# both sides, so each delay buffer keeps a free site beside it.
-set_placement_padding -instances [get_cells $delay_buffers] -left 1 -right 1
 set_dont_touch [get_cells $tree_buffers]
 set_dont_touch [get_nets $clock_trunk_nets]
 report_clock_latency -clocks clk_core -scenes slow -digits 1

@@ -5,7 +5,6 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source scripts/clock_report.tcl
-source flow/reroute.tcl
 set_thread_count $threads
 read_db $build_dir/route/$design.odb
 set ::clock_tree_built 1
@@ -45,7 +44,10 @@ proc cell_states {} {
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+# The repair aims 5 ps past zero here. With no margin it stopped at -0.4 ps
+# on a detector sum whose capture flop is clocked 50 ps early.
+set eco_setup_margin 5.0
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 set held {}
@@ -100,7 +102,6 @@ global_route -end_incremental
 set trunk_nets [lmap net [get_nets {clk_core clock_trunk_* clock_htree_*}] { get_full_name $net }]
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -first_nets $trunk_nets
-route_violations_again $reports/drc.rpt
 
 filler_placement $fill_cells
 global_connect

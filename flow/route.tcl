@@ -5,7 +5,6 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source scripts/clock_report.tcl
-source flow/reroute.tcl
 set_thread_count $threads
 read_db $build_dir/cts/$design.odb
 set ::clock_tree_built 1
@@ -49,8 +48,6 @@ report_worst_slack -min -digits 1
 set trunk_nets [lmap net [get_nets {clk_core clock_trunk_* clock_htree_*}] { get_full_name $net }]
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -first_nets $trunk_nets
-
-route_violations_again $reports/drc.rpt
 
 filler_placement $fill_cells
 global_connect

@@ -14,10 +14,11 @@ set platform    $::env(FLOW_HOME)/platforms/asap7
 # The core width is the sizing figure. The height follows from the aspect
 # ratio on a 2.16 um step, which is both eight rows and 45 M4 tracks, so that
 # the north macros sit flush with the core edge and on the M4 pin grid.
-# After repair and legalization the cells, taps and macros cover 33,281 um2,
-# which asks for 53,679 um2 at 62%, or 274.1 x 195.8 um. The step rounds the
-# height to 91 steps, 196.56 um, and the width to 275.18 um (61.5%).
-set core_width         275.18
+# At RTL freeze the cells, taps and macros cover 34,143 um2 after repair and
+# legalization, which asks for 55,069 um2 at 62%, or 277.66 x 198.33 um. The
+# step rounds the height to 92 steps, 198.72 um, and the width to 278.21 um
+# (61.8%).
+set core_width         277.66
 set core_aspect        1.4
 set core_height_step   2.16
 set core_margin        2.16
