@@ -405,8 +405,22 @@ macros, over the core area, and is fixed at 62% on a rectangle of 1.4:1, wide
 east-west. With A the sum of those areas after placement, the core is
 W = sqrt(1.4 A / 0.62) wide and W / 1.4 high. The height is rounded to a step of
 2.16 um, which is eight rows and 45 M4 tracks, so that the north macros sit
-flush with the core edge on the M4 pin grid. The figures of the current outline
-are recorded with the run that set them (runs/).
+flush with the core edge on the M4 pin grid.
+
+The RTL was frozen at commit 590240a, the last change being the reset bypass
+gate of section 3.2. The outline was then fixed from that RTL's placement
+(runs 12), where cells, taps and macros cover 34,143 um2. The frozen
+dimensions are given in the following table.
+
+================  ======================  ===========
+Outline           Size                    Area
+================  ======================  ===========
+Core              278.208 x 198.720 um    55,285 um2
+Die               282.528 x 203.040 um    57,364 um2
+Utilization       61.8% placed
+================  ======================  ===========
+
+Later RTL changes need a reason from a report, a review or a failing test.
 
 6.2 Macros and regions
 ----------------------

@@ -32,6 +32,9 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 07      Routed ECO                     ECO, GDS        3.9       0.0          12.1      5 edges     0      36,000
 08      Power ratios, first run        failed          n/a       n/a          n/a       n/a         n/a    n/a
 09      First whole sign-off run       stopped         met       n/a          met       n/a         n/a    n/a
+10      Reset gate, port buffers       ECO, GDS        8.5       0.0          12.3      3 edges     0      35,849
+11      Power ratios, sign-off run     stopped         n/a       n/a          n/a       n/a         n/a    n/a
+12      Frozen outline, sign-off       ECO, GDS        3.9       0.0          12.0      0           0      35,979
 ======  =============================  ==============  ========  ===========  ========  ==========  =====  ===============
 
 2. Records
@@ -54,3 +57,10 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
   on its own activity bar.
 - 09_first_signoff_run.rst: the first whole sign-off run, stopped after 28
   minutes, with the checks that it reached.
+- 10_reset_gate_and_reroute.rst: the reset bypass gate, held port buffers,
+  the north pins moved off the SRAM corner, and the routing faults on the
+  way.
+- 11_power_ratios_and_second_signoff.rst: the first measured power ratios
+  and a second whole sign-off run, stopped when the outline changed.
+- 12_rtl_freeze.rst: the outline derived again at RTL freeze, and the whole
+  sign-off run on it.
