@@ -44,11 +44,28 @@ proc cell_states {} {
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
-# The repair aims 5 ps past zero here. With no margin it stopped at -0.4 ps
-# on a detector sum whose capture flop is clocked 50 ps early.
-set eco_setup_margin 5.0
+# Sign-off's extraction read up to 10 ps more on long port paths than the
+# flow's, so setup repair aims 25 ps past zero.
+set eco_setup_margin 25.0
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# test_mode is constant under case analysis, so repair leaves its nets alone.
+# The inverter that feeds both reset bypass gates drives about 170 um of wire,
+# and its slew was 0.39 ns at sign-off, so it is made four times stronger.
+foreach inst [get_cells -quiet *reset_bypass.u_mode_invert] {
+    replace_cell $inst INVx4_ASAP7_75t_R
+}
+
+# In shift mode the raw fabric reset is timed from the mean clock arrival, and
+# its synchronizer's clock comes later, which missed removal by 12 ps at the
+# fast corner. Two buffers delay the reset at the synchronizer's clears.
+set sync_clears [get_pins -of_objects [get_cells {u_fabric_reset_sync.stage*}] -filter "name == RESETN"]
+for {set step 0} {$step < 2} {incr step} {
+    insert_buffer -buffer_cell $delay_buffer -load_pins $sync_clears \
+        -buffer_name reset_delay_buffer -net_name reset_delay
+}
 
 set held {}
 set added {}
