@@ -35,6 +35,8 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 10      Reset gate, port buffers       ECO, GDS        8.5       0.0          12.3      3 edges     0      35,849
 11      Power ratios, sign-off run     stopped         n/a       n/a          n/a       n/a         n/a    n/a
 12      Frozen outline, sign-off       ECO, GDS        3.9       0.0          12.0      0           0      35,979
+13      ECO margins, first try         ECO, GDS        6.4       0.0          11.9      0           0      35,980
+14      ECO for sign-off misses        ECO, GDS        5.0       0.0          12.0      0           0      35,978
 ======  =============================  ==============  ========  ===========  ========  ==========  =====  ===============
 
 2. Records
@@ -64,3 +66,5 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
   and a second whole sign-off run, stopped when the outline changed.
 - 12_rtl_freeze.rst: the outline derived again at RTL freeze, and the whole
   sign-off run on it.
+- 14_eco_slew_and_removal.rst: the ECO for the slew, removal and setup misses
+  of run 12, with run 13 as a first attempt.

@@ -13,55 +13,60 @@ on a 400 MHz fabric clock.
 
 ![Routed lovage_agc](doc/images/routed.png)
 
-The design is not signed off. A first whole sign-off run on the routed
-database (runs 09) was stopped before its verdict; of the checks it reached,
-slack, corners, parasitics, power, placement, grid, macros, LVS, equivalence,
-size, bench and coverage passed, and structure, crossings and electrical
-failed on the items listed in signoff/pending. The figures below come from the flow's own reports of
-commit `ea5e3ad` (runs 06 and 07) and from the bench, unless a row names
-another source. Timing figures rest on the typical-only SRAM view derated by
-10% and are estimates until the sign-off run.
+The design is not signed off. RTL is frozen at commit `590240a` and the
+outline at commit `a0c5167`: a core of 278.21 x 198.72 um in a die of
+282.53 x 203.04 um (57,364 um2). The last whole sign-off run (run 12, on the
+block built from `a0c5167`) passed 25 checks and failed slack, electrical,
+DRC and record. The ECO stage of run 14 (commit `c5faf89`) closed the slew and
+removal misses; a setup miss of a few picoseconds on port paths remains, as
+listed in signoff/pending. The figures below come from runs 12 and 14
+(runs/), from the flow's own reports, the project's checks and the sign-off
+command, as each row names. Timing figures rest on the typical-only SRAM view
+derated by 10% and are estimates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| clk_core setup, slow corner | 0.625 ns | WNS +3.9 ps routed; sign-off slack passed | runs 07, 09 |
-| Hold, slow and fast corners | 0 ps | +12.1 ps routed | runs 07 |
-| Router violations | 0 | 0 | runs 07 |
-| Core insertion delay | at most 380 ps | 363.7 ps routed | runs 07, clock check |
-| Core clock skew | at most 60 ps | 53.2 ps routed | runs 07, clock check |
+| clk_core setup, slow corner | 0.625 ns | -6.3 ps at sign-off on 10 port-input endpoints; +5.0 ps by the flow | runs 14, sign-off slack |
+| Hold and removal, all corners | 0 ps | met at sign-off; +12.0 ps by the flow | runs 14, sign-off slack |
+| Router violations, global-route overflow | 0 | 0, 0 | runs 14, check_route |
+| Max slew and capacitance | Liberty limits | met | runs 14, sign-off electrical |
+| Core insertion delay | at most 380 ps | 363.1 ps routed | runs 14, flow clock report |
+| Core clock skew | at most 60 ps | 38.2 ps routed | runs 14, flow clock report |
 | Search cycles, last sample to record | 5,400 | 4,402 | bench workload |
 | Gain code after triggering sample | 12 cycles | 8 cycles, asserted in every run | bench |
 | Engines per lane | 16 to 64 | 16 | runs 01 |
-| Placed instances | about 80,000 | 112,071 standard cells (taps excluded) | slvt-share check, placed |
-| Utilization, 1.4:1 core | 62% | 61.4%, core 275.18 x 196.56 um | runs 05 |
-| SLVT share of cells | at most 32% | 14.3% routed | own check |
-| Flops behind clock gates | at least 92% | 94.0% | own check |
-| Engine and derotator input toggles, idle | 0 | 0 | own check |
-| Scan chains | at most 500 flops | 44 chains, at most 441 | runs 05, scan shift |
-| Mutants caught (general, control) | 85%, 70% | 26 of 30, 20 of 20 | sign-off mutants |
-| Line and branch coverage | 90% | 99.1%, 99.1% | sign-off coverage |
-| Idle and one-link power ratios | 18% and 48% | not measured (runs 08) | |
-| Static IR drop | 2.5% per rail | not measured | |
+| Placed instances | about 80,000 | 129,412 standard cells routed (taps and fill excluded) | slvt-share |
+| Utilization, 1.4:1 core | 62% | 61.8% placed | runs 12, check_floorplan |
+| SLVT share of cells | at most 32% | 13.65% routed | slvt-share |
+| Flops behind clock gates | at least 92% | 93.4% routed | gated-share |
+| Engine and derotator input toggles, idle | 0 | 0 | idle-toggles |
+| Scan chains | at most 500 flops | 44 chains, at most 441, all shift intact on the routed netlist | scan-shift |
+| Idle power / full load (standard cells) | at most 18% | 30.1%, missed | runs 12, power-ratios |
+| One link / full load (standard cells) | at most 48% | 53.2%, missed | runs 12, power-ratios |
+| Mutants caught (general, control) | 85%, 70% | 28 of 30, 20 of 20 | runs 12, sign-off mutants |
+| Line and branch coverage | 90% | passed | runs 12, sign-off coverage |
+| Static IR drop | 2.5% per rail | 2.17% (15.2 mV), feed points at an assumed chip grid | runs 12, sign-off ir |
 
 ## Status
 
-Closed: the specification (doc/), the RTL at full size, the reference model
-and the self-checking testbench (twelve runs, all passing in the sign-off
-bench check, with the mutant and coverage bars met), placement at the real
-clock, scan stitching and the scan shift of every chain, the clock tree within
-its insertion and skew limits, routing and a routed ECO with met timing by the
-flow's reports, the GDS and hand-off views, the equivalence proof of the
-placed netlist against the RTL, and the own checks for reset, scan shift, idle
-toggles and cell shares.
+Closed: the specification (doc/), the RTL at full size and its freeze, the
+reference model and the self-checking testbench (twelve runs), placement,
+scan stitching and the scan shift of every chain on the routed netlist, the
+clock tree within its insertion and skew limits, routing with no overflow and
+no router violation, the routed ECO, GDS and the hand-off views (GDS, LEF,
+Liberty at the slow and fast corners, netlist, SPEF, SDC), the equivalence
+proof of the routed netlist against the RTL, and the own checks for reset,
+scan shift, idle toggles, cell shares, clock and floorplan. CI builds the
+block at full size through detailed routing.
 
-Open: a complete sign-off run in both modes (gate-level simulation, DRC,
-routing, IR, clocks and the constraint checks were not reached, and
-structure, crossings and electrical failed), the power ratios (the check exists but
-its first run annotated too few pins, see signoff/pending), RTL freeze, and
-the placed instance count, which is above the plan's 80,000 even at the
-lowest engine count. Four mutants of the general draw survive, three of which
-change no output that the specification defines (runs and test notes in
-tb/lovage_agc_tb.sv).
+Open: a setup miss of up to 6.3 ps at sign-off on port-input paths that the
+flow reads as met, one DRC marker of run 12 (V0.M1.AUX.3) that needs a check
+on the final GDS, a whole sign-off run with `--record` on the final database,
+the power ratios, which miss because the clock tree above the leaf
+gates keeps running in idle (runs 11 and 12, signoff/pending), and the placed
+instance count, which is above the plan's 80,000 even at the lowest engine
+count. Two mutants of the general draw survive; neither can change an output
+that the specification defines (tb/lovage_agc_tb.sv notes).
 
 ## Use
 
@@ -69,12 +74,17 @@ The test command, which CI runs from `.ci/run`, is
 
     make ci THREADS=8
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, then the flow at full size through detailed placement, the floorplan
-check, the early sign-off of the placed design and the equivalence proof.
-Other targets are `synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `gds`,
-`eco`, `check_clock`, `picture` and the own checks `reset-xcheck`,
-`scan-shift`, `idle-toggles`, `gated-share`, `slvt-share` and `power-ratios`.
+It builds the block at full size through detailed routing, the ECO and GDS,
+then checks the floorplan, the routed database (wiring, router violations and
+slack, against signoff/pending), the early sign-off of the placed design and
+the equivalence of the routed netlist, and last runs the sign-off command's
+lock, design, bench, coverage and mutant checks. `make signoff` rebuilds the
+block, writes the views and runs the whole sign-off command and every own
+check. Other targets are `synth`, `floorplan`, `pdn`, `place`, `cts`,
+`route`, `eco`, `gds`, `views`, `picture`, `picture-routed`,
+`power-sources` and the own checks `check_floorplan`, `check_route`,
+`check_clock`, `reset-xcheck`, `scan-shift`, `idle-toggles`, `gated-share`,
+`slvt-share` and `power-ratios`.
 `build/` holds every result and can be a link to a cache folder.
 
 The project needs the installed sign-off command `signoff`, the ASAP7 platform
