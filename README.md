@@ -35,12 +35,12 @@ derated by 10% and are estimates.
 | Search cycles, last sample to record | 5,400 | 4,402 | bench workload |
 | Gain code after triggering sample | 12 cycles | 8 cycles, asserted in every run | bench |
 | Engines per lane | 16 to 64 | 16 | runs 01 |
-| Placed instances | about 80,000 | 129,412 standard cells routed (taps and fill excluded) | slvt-share |
+| Placed instances | about 80,000 | 129,412 standard cells routed (taps and fill excluded) | runs 12, slvt-share |
 | Utilization, 1.4:1 core | 62% | 61.8% placed | runs 12, check_floorplan |
-| SLVT share of cells | at most 32% | 13.65% routed | slvt-share |
-| Flops behind clock gates | at least 92% | 93.4% routed | gated-share |
-| Engine and derotator input toggles, idle | 0 | 0 | idle-toggles |
-| Scan chains | at most 500 flops | 44 chains, at most 441, all shift intact on the routed netlist | scan-shift |
+| SLVT share of cells | at most 32% | 13.65% routed | runs 12, slvt-share |
+| Flops behind clock gates | at least 92% | 93.4% routed | runs 12, gated-share |
+| Engine and derotator input toggles, idle | 0 | 0 | runs 12, idle-toggles |
+| Scan chains | at most 500 flops | 44 chains, at most 441, all shift intact on the routed netlist | runs 12, scan-shift |
 | Idle power / full load (standard cells) | at most 18% | 30.1%, missed | runs 12, power-ratios |
 | One link / full load (standard cells) | at most 48% | 53.2%, missed | runs 12, power-ratios |
 | Mutants caught (general, control) | 85%, 70% | 28 of 30, 20 of 20 | runs 12, sign-off mutants |
@@ -60,13 +60,12 @@ scan shift, idle toggles, cell shares, clock and floorplan. CI builds the
 block at full size through detailed routing.
 
 Open: a setup miss of up to 6.3 ps at sign-off on port-input paths that the
-flow reads as met, one DRC marker of run 12 (V0.M1.AUX.3) that needs a check
-on the final GDS, a whole sign-off run with `--record` on the final database,
+flow reads as met, one DRC marker (V0.M1.AUX.3) in runs 12 and 14, a whole sign-off run with `--record` on the final database,
 the power ratios, which miss because the clock tree above the leaf
 gates keeps running in idle (runs 11 and 12, signoff/pending), and the placed
 instance count, which is above the plan's 80,000 even at the lowest engine
 count. Two mutants of the general draw survive; neither can change an output
-that the specification defines (tb/lovage_agc_tb.sv notes).
+that the specification defines (runs 12).
 
 ## Use
 
