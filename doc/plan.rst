@@ -478,7 +478,7 @@ M7          0.544 um    10.8 um     vertical
 The chip grid is assumed to run M8 straps of each supply every 43.2 um (four
 M7 pitches), VDD from y = 10.8 um and VSS from y = 32.4 um. The drop is judged
 with feed points where those straps cross the block's M7 straps of the same
-net, 125 for VDD and 104 for VSS. ``scripts/power_sources.py`` derives them
+net, 130 for VDD and 104 for VSS. ``scripts/power_sources.py`` derives them
 from the grid's DEF into ``signoff/lovage_agc.sources.toml``, and
 ``make power-sources`` rebuilds that file.
 
