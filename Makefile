@@ -171,8 +171,8 @@ CTS_DONE    := $(call stamp,cts,$(CTS_HASH))
 ROUTE_DONE  := $(call stamp,route,$(ROUTE_HASH))
 ECO_DONE    := $(call stamp,eco,$(ECO_HASH))
 FINISH_DONE := $(call stamp,finish,$(FINISH_HASH))
-VIEWS_HASH  := $(call chain_hash,$(FINISH_HASH),flow/timing_view.tcl)
-VIEWS_DONE  := $(call stamp,finish,views-$(VIEWS_HASH))
+VIEWS_HASH  := $(call chain_hash,$(FINISH_HASH),flow/views.tcl flow/sdc_view.tcl flow/timing_view.tcl scripts/check_lef.py)
+VIEWS_DONE  := $(call stamp,views,$(VIEWS_HASH))
 
 .PHONY: cts route eco gds views check_clock check_route signoff
 
@@ -194,15 +194,31 @@ $(ECO_DONE): | $(ROUTE_DONE)
 $(FINISH_DONE): | $(ECO_DONE)
 	$(call layout_stage,finish)
 
-# Liberty views, one corner a session
+# Hand-off views of the routed block: the merged GDS of the finish stage, the
+# abstract, netlists and parasitics, the constraints of each mode, and the
+# Liberty view of each corner in a session of its own
+VIEWS_DIR    := $(BUILD_DIR)/views
+VIEW_MODES   := func shift
+VIEW_CORNERS := slow typical fast
+
 views: $(VIEWS_DONE)
 
 $(VIEWS_DONE): | $(FINISH_DONE)
-	for corner in slow fast; do \
-	    VIEW_CORNER=$$corner $(call layout_command,flow/timing_view.tcl) \
-	        > $(BUILD_DIR)/finish/timing_view_$$corner.log 2>&1 \
-	        || { tail -20 $(BUILD_DIR)/finish/timing_view_$$corner.log; exit 1; }; \
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	cp $(BUILD_DIR)/finish/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).gds
+	$(call layout_command,flow/views.tcl) > $(VIEWS_DIR)/views.log 2>&1 \
+	    || (tail -20 $(VIEWS_DIR)/views.log; exit 1)
+	for mode in $(VIEW_MODES); do \
+	    VIEW_MODE=$$mode $(call layout_command,flow/sdc_view.tcl) > $(VIEWS_DIR)/sdc_$$mode.log 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/sdc_$$mode.log; exit 1; }; \
 	done
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner $(call layout_command,flow/timing_view.tcl) > $(VIEWS_DIR)/timing_$$corner.log 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/timing_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_lef.py --lef $(VIEWS_DIR)/$(DESIGN).lef --netlist $(VIEWS_DIR)/$(DESIGN).v \
+	    --def $(BUILD_DIR)/finish/$(DESIGN).def --settings flow/settings.tcl
 	touch $@
 
 # Wiring, router rules and slack of the last routing stage. Misses fail unless
