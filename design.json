@@ -7,6 +7,7 @@
     "rtl/clock_gate.sv",
     "rtl/reset_bypass.sv",
     "rtl/sample_ram.sv",
+    "rtl/sample_port.sv",
     "rtl/link_capture.sv",
     "rtl/link_detector.sv",
     "rtl/cfo_estimator.sv",

@@ -91,10 +91,26 @@ does not pulse for the return to the default.
 
 ``resL_data`` and ``resL_valid`` form a valid/ready output. A record is
 transferred in each cycle in which ``resL_valid`` and ``resL_ready`` are both
-1. While ``resL_valid`` is 1 and ``resL_ready`` is 0, ``resL_data`` holds. A new
-record can be offered in the cycle after a transfer. The slot rule of the
-Lovage-AGC Plan, section 2.10 applies: a record that finds the slot full is
-dropped and counted, and ``resL_valid`` is never held off by a search.
+1, and every record is transferred exactly once. While ``resL_valid`` is 1 and
+``resL_ready`` is 0, ``resL_data`` holds. ``resL_valid`` is 0 in the cycle
+after a transfer, so two records never follow each other without a gap.
+
+A search never waits for the result slot. It offers its record in one cycle,
+the offer cycle t_o, and the outcome depends only on the port in that cycle, as
+the following table gives. A dropped record advances DROP_COUNT.
+
+================  ================  ========================  ====================
+``resL_valid``    ``resL_ready``    Outcome                   First cycle of
+in t_o            in t_o                                      ``resL_valid``
+================  ================  ========================  ====================
+0                 0 or 1            Taken                     t_o + 1
+1                 1                 Taken after the transfer  t_o + 2
+1                 0                 Dropped                   none
+================  ================  ========================  ====================
+
+A record of the second row waits one cycle in a skid entry, because the slot
+logic sees ``resL_ready`` only through a register. INDEX is counted when the
+record enters the slot, so its rule in section 5 holds in both cases.
 
 ``resL_valid`` is 0 while the core is in reset, and the slot is empty after
 it.
@@ -124,6 +140,26 @@ core-side register is posted and completes with no wait state, unless an
 earlier core-side access is still under way, in which case the data phase
 waits until it is done. A read of a core-side register waits until the core has
 returned a snapshot of the register, which takes about 4 fabric cycles.
+
+2.6 Latencies
+-------------
+
+The core-clock latencies from the sample port are given in the following
+table. Each is counted from the cycle of the first event to the cycle of the
+second, and the latency of a record from its offer is given in section 2.4.
+
+=============================================  ================================  ================
+From                                           To                                Cycles
+=============================================  ================================  ================
+Strobe of the sample that triggers a step      Changed code on ``gainL_code``    8
+Strobe of the last sample that a search uses   First cycle of ``resL_valid``     at most 5,400
+(sample B + 4E + 254)                          for its record
+=============================================  ================================  ================
+
+Samples and their strobe are registered beside the west pins and reach the
+capture logic one cycle later, which the gain latency includes. The search
+latency depends on the strobe spacing and on E (Lovage-AGC Plan, section 4.3),
+so only its bound is given.
 
 3. Register map
 ===============
