@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# power.mk  Idle and one-link power against full load
+# power.mk  Power of the three runs, ratios and groups
 # ---------------------------------------------------------------------------
 
 include tools/power.mk
@@ -10,7 +10,7 @@ PYTHON        ?= python3
 CHECK_DIR     ?= build/checks
 POWER_TIMEOUT ?= 3000
 
-.PHONY: power-ratios
+.PHONY: power-ratios power
 
 # ---------------------------------------------------------------------------
 # Layout and limits
@@ -23,6 +23,7 @@ POWER_SPEF  ?= $(BUILD_DIR)/finish/$(DESIGN)_slow.spef
 POWER_DIR   ?= $(CHECK_DIR)/power_ratios
 
 POWER_RUNS          := workload one_link idle
+POWER_CORNERS       := typical slow
 POWER_SCOPE         := power_trace_tb/bench/dut
 POWER_IDLE_MAX      := 18
 POWER_ONE_LINK_MAX  := 48
@@ -55,16 +56,20 @@ define power_parallel
 endef
 
 # ---------------------------------------------------------------------------
-# Power ratios
+# Traces and net activity
 # ---------------------------------------------------------------------------
-# Each netlist run goes on to the bench's end, so its trace is cut at
-# $$dumpoff. What follows would stretch the trace to the end of the run.
-power-ratios:
+# The stamp is named after the layout and parasitics, so that another layout
+# starts the folder afresh. Each netlist run goes on to the bench's end, so its
+# trace is cut at $$dumpoff. What follows would stretch the trace to the end of
+# the run.
+POWER_KEY      := $(firstword $(shell echo "$(abspath $(POWER_DEF)) $(abspath $(POWER_SPEF))" | sha256sum))
+POWER_ACTIVITY := $(POWER_DIR)/activity-$(POWER_KEY)
+POWER_TOOLS     = tools/power.mk scripts/power_netlist.tcl scripts/kit_cell_models.sh
+
+$(POWER_ACTIVITY): $(POWER_DEF) $(POWER_SPEF) $(POWER_RTL) $(POWER_BENCH) $(POWER_TOOLS)
 	rm -rf $(POWER_DIR)
 	mkdir -p $(POWER_DIR)/rtl $(POWER_DIR)/netlist
-	test -f $(POWER_DEF) || { echo "power-ratios: FAIL no layout $(POWER_DEF)"; exit 1; }
-	test -z "$(POWER_SPEF)" || test -f "$(POWER_SPEF)" || { echo "power-ratios: FAIL no $(POWER_SPEF)"; exit 1; }
-	@echo "power-ratios: layout $(POWER_DEF), parasitics $(if $(POWER_SPEF),$(POWER_SPEF),estimated from placement)"
+	@echo "power: layout $(POWER_DEF), parasitics $(if $(POWER_SPEF),$(POWER_SPEF),estimated from placement)"
 
 	# Netlist of the layout
 	POWER_DEF=$(POWER_DEF) POWER_NETLIST=$(POWER_DIR)/netlist/$(DESIGN).v \
@@ -83,7 +88,7 @@ power-ratios:
 	    $(PYTHON) scripts/power_ratios.py window --log $(POWER_DIR)/rtl/$$run.log --run $$run \
 	        --idle-settle-ns $(POWER_IDLE_SETTLE_NS) --idle-length-ns $(POWER_IDLE_LENGTH_NS) \
 	        > $(POWER_DIR)/$$run.window || { cat $(POWER_DIR)/$$run.window; exit 1; }; \
-	    echo "power-ratios: $$run window $$(cat $(POWER_DIR)/$$run.window) ns"; \
+	    echo "power: $$run window $$(cat $(POWER_DIR)/$$run.window) ns"; \
 	done
 
 	# Netlist runs traced over their windows
@@ -104,12 +109,36 @@ power-ratios:
 	        --scope $(POWER_SCOPE) --window $$from $$to --out $(POWER_DIR)/$$run.activity.tcl \
 	        > $(POWER_DIR)/$$run.activity.log 2>&1; \
 	    status=$$?; cat $(POWER_DIR)/$$run.activity.log; exit $$status)
+	touch $@
 
-	# Power of each run
-	$(call power_parallel,POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) \
-	    POWER_ACTIVITY=$(POWER_DIR)/$$run.activity.tcl \
-	    openroad -no_init -threads 1 -exit scripts/power_report.tcl > $(POWER_DIR)/$$run.power.log 2>&1)
+# ---------------------------------------------------------------------------
+# Power of one run at one corner
+# ---------------------------------------------------------------------------
+# RUN.CORNER.power.log holds the design power, the activity annotation and the
+# group tables. Reports of several runs go side by side with make -j.
+$(POWER_DIR)/%.power.log: $(POWER_ACTIVITY) scripts/power_report.tcl scripts/power_groups.tcl
+	POWER_CORNER=$(subst .,,$(suffix $*)) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) \
+	    POWER_ACTIVITY=$(POWER_DIR)/$(basename $*).activity.tcl \
+	    openroad -no_init -threads 1 -exit scripts/power_report.tcl > $@.part 2>&1 \
+	    || { tail -5 $@.part; echo "power: FAIL the report of $* stopped, see $@.part"; exit 1; }
+	mv $@.part $@
 
+# $(call power_run_arguments,CORNER) gives the judge each run with its files.
+power_run_arguments = $(foreach run,$(POWER_RUNS),--run $(run),$(POWER_DIR)/$(run).$(1).power.log,$(POWER_DIR)/netlist/$(run).log,$(POWER_DIR)/rtl/$(run).log,$(POWER_DIR)/netlist/$(run).vcd,$$(tr ' ' ',' < $(POWER_DIR)/$(run).window))
+
+# ---------------------------------------------------------------------------
+# Power ratios
+# ---------------------------------------------------------------------------
+power-ratios: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).typical.power.log)
 	$(PYTHON) scripts/power_ratios.py judge --idle-max $(POWER_IDLE_MAX) --one-link-max $(POWER_ONE_LINK_MAX) \
-	    --annotated-min $(POWER_ANNOTATED_MIN) \
-	    $(foreach run,$(POWER_RUNS),--run $(run),$(POWER_DIR)/$(run).power.log,$(POWER_DIR)/netlist/$(run).log,$(POWER_DIR)/rtl/$(run).log,$(POWER_DIR)/netlist/$(run).vcd,$$(cat $(POWER_DIR)/$(run).window | tr ' ' ','))
+	    --annotated-min $(POWER_ANNOTATED_MIN) $(call power_run_arguments,typical)
+
+# ---------------------------------------------------------------------------
+# Power at both corners
+# ---------------------------------------------------------------------------
+power: $(foreach corner,$(POWER_CORNERS),$(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).$(corner).power.log))
+	$(PYTHON) scripts/power_ratios.py report --annotated-min $(POWER_ANNOTATED_MIN) \
+	    $(foreach corner,$(POWER_CORNERS),--corner $(corner) $(call power_run_arguments,$(corner))) \
+	    > $(POWER_DIR)/power.rpt.part; \
+	status=$$?; cat $(POWER_DIR)/power.rpt.part; \
+	[ $$status -eq 0 ] && mv $(POWER_DIR)/power.rpt.part $(POWER_DIR)/power.rpt

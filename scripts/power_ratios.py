@@ -348,8 +348,87 @@ def read_report(run, path, annotated_min):
     if not parasitics:
         fail(f"{run}: no parasitics line in {path}")
     parasitics = parasitics.group(1)
+    corner = re.search(r"^power_report: (\w+) corner \(", text, re.MULTILINE)
+    if not corner:
+        fail(f"{run}: no corner line in {path}")
     return {"table": table, "cells": cells, "annotated": (annotated, pins, share), "parasitics": parasitics,
-            "nets": (nets, missing, untraced), "clock": clock_pins}
+            "nets": (nets, missing, untraced), "clock": clock_pins, "corner": corner.group(1),
+            "groups": read_groups(run, path, text)}
+
+
+# ---------------------------------------------------------------------------
+# Group tables of a power report
+# ---------------------------------------------------------------------------
+SECTIONS = ("clock network", "data by unit", "tool groups", "cell kinds", "gating by unit")
+CLOCK_ROWS = ("trunk buffers", "H-tree buffers", "tap leaf buffers", "tree-builder buffers, ungated",
+              "tree-builder buffers, behind gates", "delay buffers", "SRAM clock buffers (estimate)",
+              "clock gates of the RTL", "clock gates from synthesis", "clk_fabric tree", "clock cells",
+              "register clock pins, gated", "register clock pins, ungated", "register clock pins, clk_fabric",
+              "clock total")
+UNITS = tuple(f"link{link}.{unit}" for link in range(3)
+              for unit in ("capture", "detector", "agc", "cfo", "lane", "engines", "derotator", "peak_select")) \
+    + ("reg_bus", "other", "data total")
+KINDS = ("register", "gate", "buffer", "logic", "macro", "physical", "all cells")
+TOOL_ROWS = ("sequential", "combinational", "clock", "macro", "pad", "total")
+LABEL_WIDTH = 34
+
+
+def read_groups(run, path, text):
+    sections = {}
+    current = None
+    for line in text.splitlines():
+        if line.startswith("power_groups: "):
+            title = line[len("power_groups: "):]
+            current = title if title in SECTIONS else None
+            if current:
+                sections[current] = {}
+        elif current and line.startswith("    "):
+            label = line[4:4 + LABEL_WIDTH].strip()
+            try:
+                values = [float(field) for field in line[4 + LABEL_WIDTH:].split()]
+            except ValueError:
+                if label not in ("group", "unit", "kind"):
+                    fail(f"{run}: cannot read the line '{line.strip()}' of {current} in {path}")
+                continue
+            sections[current][label] = values
+        elif current and line.strip():
+            current = None
+    if not re.search(r"^power_groups: done$", text, re.MULTILINE):
+        fail(f"{run}: the group tables of {path} did not finish")
+    for title, rows in (("clock network", CLOCK_ROWS), ("data by unit", UNITS), ("cell kinds", KINDS),
+                        ("tool groups", TOOL_ROWS)):
+        if title not in sections:
+            fail(f"{run}: no {title} table in {path}")
+        missing = [row for row in rows if row not in sections[title]]
+        if missing:
+            fail(f"{run}: no {', '.join(missing)} in the {title} table of {path}")
+    if "gating by unit" not in sections or "total" not in sections["gating by unit"]:
+        fail(f"{run}: no gating table in {path}")
+    untraced = re.search(r"^power_groups: clock pins without trace activity (\d+), first:(.*)$", text, re.MULTILINE)
+    other = re.search(r"^power_groups: other loads of clock nets (\d+), first:(.*)$", text, re.MULTILINE)
+    if not untraced or not other:
+        fail(f"{run}: no account of the clock pins in {path}")
+    if int(untraced.group(1)) > 0:
+        fail(f"{run}: {untraced.group(1)} clock-network pins without trace activity, first:{untraced.group(2)}")
+
+    # Every cell counted once, and the groups against the tool's own
+    clock, data, kinds, tool = (sections[title] for title in ("clock network", "data by unit", "cell kinds",
+                                                              "tool groups"))
+    total = kinds["all cells"][4]
+    pieces = clock["clock total"][4] + data["data total"][4] + kinds["macro"][4] + kinds["physical"][4]
+    checks = (("all cells", total, tool["total"][4]),
+              ("clock, data, macros and physical cells", pieces, total),
+              ("clock cells and the tool's clock group", clock["clock cells"][4], tool["clock"][4]))
+    for name, value, reference in checks:
+        if abs(value - reference) > max(1e-3, 1e-3 * abs(reference)):
+            fail(f"{run}: {name} differ, {value:.4f} against {reference:.4f} mW in {path}")
+    clock_pins = sum(clock[row][0] for row in CLOCK_ROWS if row.startswith("register clock pins"))
+    if int(clock_pins) != int(kinds["register"][0]):
+        fail(f"{run}: {int(clock_pins)} register clock pins against {int(kinds['register'][0])} registers in {path}")
+    sections["untraced clock pins"] = (int(untraced.group(1)), untraced.group(2).strip())
+    sections["other clock loads"] = (int(other.group(1)), other.group(2).strip())
+    return sections
+
 
 
 def judge(args):
@@ -400,6 +479,116 @@ def judge(args):
     print("power_ratios: PASS idle and one-link standard-cell power within their shares of full load")
 
 
+# ---------------------------------------------------------------------------
+# Power report at every corner
+# ---------------------------------------------------------------------------
+# The sample buffer has a typical view only, so every figure that holds its
+# power, or the load of its clock pins, is an estimate.
+RUN_ORDER = ("idle", "one_link", "workload")
+
+
+def read_corners(args):
+    corners = {}
+    windows = {}
+    for corner, items in args.corner:
+        runs = {}
+        for item in items:
+            fields = item.split(",")
+            if len(fields) != 7:
+                fail(f"cannot parse --run {item}")
+            name, report, simulation, rtl, trace, start, end = fields
+            start, end = int(start), int(end)
+            if name not in windows:
+                course = check_simulation(name, simulation, rtl, start, end)
+                check_trace(name, trace, start, end)
+                windows[name] = (start, end, course)
+            runs[name] = read_report(name, report, args.annotated_min)
+            if runs[name]["corner"] != corner:
+                fail(f"{name}: {report} holds the {runs[name]['corner']} corner, not {corner}")
+        missing = [name for name in RUN_ORDER if name not in runs]
+        if missing:
+            fail(f"no {' '.join(missing)} run given at the {corner} corner")
+        corners[corner] = runs
+    if not corners:
+        fail("no corner given")
+    return corners, windows
+
+
+def table_row(label, values, width=12):
+    return f"    {label:<36}" + "".join(f"{value:>{width}.3f}" if isinstance(value, float) else f"{value:>{width}}"
+                                      for value in values)
+
+
+def report(args):
+    corners, windows = read_corners(args)
+    first = corners[next(iter(corners))]
+    print(f"power: parasitics {first['workload']['parasitics']}, powers in mW")
+    for name in RUN_ORDER:
+        start, end, course = windows[name]
+        annotated, pins, share = first[name]["annotated"]
+        print(f"power: {name} window {start} to {end} ns, activity on {annotated} of {pins} pins ({share:.2f}%) "
+              f"with every clock-network pin, netlist run {course}")
+
+    for corner, runs in corners.items():
+        print()
+        print(f"power: {corner} corner")
+        print(table_row("tool group", RUN_ORDER))
+        for group in GROUPS[:-1]:
+            label = "Macro (SRAM, estimate)" if group == "Macro" else group
+            print(table_row(label, [runs[name]["table"][group]["total"] for name in RUN_ORDER]))
+        print(table_row("standard cells", [runs[name]["cells"]["total"] for name in RUN_ORDER]))
+        print(table_row("total (estimate)", [runs[name]["table"]["Total"]["total"] for name in RUN_ORDER]))
+        full = runs["workload"]["cells"]["total"]
+        for name in ("idle", "one_link"):
+            print(f"    {name} / full load, standard cells: {100.0 * runs[name]['cells']['total'] / full:.1f}%")
+
+        print()
+        print(f"power: {corner} corner, clock network (cells, then total mW per run)")
+        print(table_row("group", ("cells",) + RUN_ORDER))
+        for row in CLOCK_ROWS:
+            values = [runs[name]["groups"]["clock network"][row] for name in RUN_ORDER]
+            print(table_row(row, [int(values[0][0])] + [value[4] for value in values]))
+        print(f"    switching power of the clock nets, by the level of their drivers, mW")
+        print(table_row("group", RUN_ORDER))
+        for row in CLOCK_ROWS[:10]:
+            print(table_row(row, [runs[name]["groups"]["clock network"][row][2] for name in RUN_ORDER]))
+
+        print()
+        print(f"power: {corner} corner, data by unit (registers without their clock pins, and logic), mW")
+        print(table_row("unit", ("registers", "logic") + RUN_ORDER))
+        for unit in UNITS:
+            values = [runs[name]["groups"]["data by unit"][unit] for name in RUN_ORDER]
+            print(table_row(unit, [int(values[0][0]), int(values[0][2])] + [value[4] for value in values]))
+        unreached = [runs[name]["groups"]["data by unit"].get("unreached") for name in RUN_ORDER]
+        if unreached[0]:
+            print(table_row("logic feeding no register or port", [int(unreached[0][0]), int(unreached[0][2])]
+                            + [value[4] for value in unreached]))
+
+    gating = corners[next(iter(corners))]["idle"]["groups"]["gating by unit"]
+    print()
+    print("power: registers by the nearest clock gate above them, synthesized gates, and the gates whose")
+    print("       clock input and gated clock toggle in every cycle of the idle run")
+    print(f"    {'unit':<36}" + "".join(f"{title:>11}" for title in ("registers", "ungated", "RTL gate", "syn. gate",
+                                                                       "under RTL", "syn. gates", "CLK every",
+                                                                       "GCLK every")))
+    for unit, values in gating.items():
+        print(f"    {unit:<36}" + "".join(f"{int(value):>11}" for value in values))
+    print("power: PASS every run reported at every corner with its group tables")
+
+
+# Each --run belongs to the --corner before it.
+class CornerAction(argparse.Action):
+    def __call__(self, parser, namespace, value, option_string=None):
+        corners = getattr(namespace, "corner", None) or []
+        if option_string == "--corner":
+            corners.append((value, []))
+        elif not corners:
+            parser.error("--run before any --corner")
+        else:
+            corners[-1][1].append(value)
+        namespace.corner = corners
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -424,11 +613,19 @@ def main():
     parser_judge.add_argument("--one-link-max", type=float, required=True)
     parser_judge.add_argument("--annotated-min", type=float, required=True)
 
+    parser_report = commands.add_parser("report")
+    parser_report.add_argument("--corner", action=CornerAction, default=[], metavar="CORNER",
+                               help="a corner, followed by its --run options")
+    parser_report.add_argument("--run", action=CornerAction, help="NAME,REPORT,NETLIST_LOG,RTL_LOG,TRACE,FROM_NS,TO_NS")
+    parser_report.add_argument("--annotated-min", type=float, required=True)
+
     args = parser.parse_args()
     if args.command == "window":
         window(args)
     elif args.command == "activity":
         activity(args)
+    elif args.command == "report":
+        report(args)
     else:
         judge(args)
 

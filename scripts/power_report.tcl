@@ -17,18 +17,22 @@ read_lef $lef_dir/$macro_master.lef
 read_def $::env(POWER_DEF)
 
 # ---------------------------------------------------------------------------
-# Typical views
+# Cell views
 # ---------------------------------------------------------------------------
 # Power is judged at the typical corner (0.7 V, 25 C), the corner of the
 # sample buffer's only view. The slow corner's 100 C would let leakage set
-# the idle figure.
+# the idle figure, so that corner is only reported. The sample buffer keeps
+# its typical view there.
+set power_corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "typical"}]
+set process      [dict get {typical TT slow SS} $power_corner]
 foreach vt {LVT RVT SLVT} {
-    foreach group {AO_%_TT_nldm_211120.lib.gz INVBUF_%_TT_nldm_220122.lib.gz OA_%_TT_nldm_211120.lib.gz
-                   SIMPLE_%_TT_nldm_211120.lib.gz SEQ_%_TT_nldm_220123.lib} {
-        read_liberty $lib_dir/asap7sc7p5t_[string map [list % $vt] $group]
+    foreach group {AO_%_#_nldm_211120.lib.gz INVBUF_%_#_nldm_220122.lib.gz OA_%_#_nldm_211120.lib.gz
+                   SIMPLE_%_#_nldm_211120.lib.gz SEQ_%_#_nldm_220123.lib} {
+        read_liberty $lib_dir/asap7sc7p5t_[string map [list % $vt # $process] $group]
     }
 }
 read_liberty $lib_dir/$macro_master.lib
+puts "power_report: $power_corner corner ($process cell views, typical sample buffer view)"
 
 # The timing constraints give the clock periods, drivers and loads.
 read_sdc $sdc_func
@@ -121,3 +125,8 @@ puts "power_report: clock pins with trace activity $traced_clock of [llength $cl
 
 report_activity_annotation
 report_power -digits 6
+
+# ---------------------------------------------------------------------------
+# Groups
+# ---------------------------------------------------------------------------
+source scripts/power_groups.tcl
