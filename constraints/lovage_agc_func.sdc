@@ -20,19 +20,9 @@ set_clock_uncertainty -hold  8  [get_clocks clk_fabric]
 # bypass out of the functional timing.
 set_case_analysis 0 [get_ports test_mode]
 
-# The flow leaves scan_en free so that shift paths get hold repair. Sign-off
-# holds it low, so that the crossing analysis sees the functional paths alone.
-# scan_en moves only under the 100 MHz shift clock, 16 core or 4 fabric
-# periods, so the flow gives its paths that long for setup and keeps their
-# hold at edge zero of the capturing clock.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 [get_ports scan_en]
-} else {
-    set_multicycle_path -setup -end 16 -from [get_ports scan_en] -to [get_clocks clk_core]
-    set_multicycle_path -hold  -end 15 -from [get_ports scan_en] -to [get_clocks clk_core]
-    set_multicycle_path -setup -end 4  -from [get_ports scan_en] -to [get_clocks clk_fabric]
-    set_multicycle_path -hold  -end 3  -from [get_ports scan_en] -to [get_clocks clk_fabric]
-}
+# scan_en is low in functional operation, so the crossing analysis sees the
+# functional paths alone. Shift paths are timed and repaired in shift mode.
+set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] lovage_agc_common.sdc]
 

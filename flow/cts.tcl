@@ -575,15 +575,26 @@ report_clock_latency -clocks clk_core -scenes slow -digits 1
 # Timing repair behind the tree
 # ---------------------------------------------------------------------------
 # Port budgets count from the mean register arrival, so the SDC is read again
-# now that the tree stands.
+# now that the tree stands. The wires are estimated first, because the SDC
+# picks the register nearest the mean as it is read.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Shift mode is added after the functional repair, so that this repair times
+# two scenes and not four. The new scenes need the wires, and the functional
+# SDC is read again into its own mode.
+source flow/modes.tcl
+estimate_parasitics -placement
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+set repair_setup_margin $setup_margin
+source flow/shift_hold.tcl
 detailed_placement
 check_placement -verbose
 
@@ -593,10 +604,12 @@ check_placement -verbose
 set reports $build_dir/cts
 file mkdir $reports
 estimate_parasitics -placement
+read_mode_constraints
 report_cts -out_file $reports/cts.rpt
 foreach corner $corners {
     report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 1 > $reports/setup_$corner.rpt
     report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 > $reports/hold_$corner.rpt
+    report_checks -path_delay min -scenes shift_$corner -group_path_count 5 -digits 1 > $reports/shift_hold_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 report_clock_latency -clocks clk_core -scenes slow -digits 1

@@ -7,12 +7,10 @@ source flow/corners.tcl
 source scripts/clock_report.tcl
 set_thread_count $threads
 read_db $build_dir/route/$design.odb
-set ::clock_tree_built 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/modes.tcl
 
 set block   [ord::get_db_block]
 set reports $build_dir/eco
@@ -24,6 +22,13 @@ file mkdir $reports
 extract_parasitics -ext_model_file $rc_rules
 write_spef $reports/${design}_routed.spef
 read_spef $reports/${design}_routed.spef
+
+# The SDC picks the register nearest the mean arrival as it is read, so it is
+# read once the wires are extracted. Read without wires, it took a register
+# 5 ps ahead of the mean, and port paths read 6 ps better than at sign-off.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -44,12 +49,14 @@ proc cell_states {} {
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
-# Sign-off's extraction read up to 10 ps more on long port paths than the
-# flow's, so setup repair aims 25 ps past zero.
+# Sign-off extracts the layout with its own tool, and single port paths read
+# up to 10 ps apart from the flow's, so setup repair aims 25 ps past zero.
 set eco_setup_margin 25.0
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+set repair_setup_margin $eco_setup_margin
+source flow/shift_hold.tcl
 
 # test_mode is constant under case analysis, so repair leaves its nets alone.
 # The inverter that feeds both reset bypass gates drives about 170 um of wire,
@@ -138,11 +145,16 @@ write_def $reports/$design.def
 extract_parasitics -ext_model_file $rc_rules
 write_spef $reports/$design.spef
 read_spef $reports/$design.spef
+read_mode_constraints
 foreach corner $corners {
     report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 1 > $reports/setup_$corner.rpt
     report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 > $reports/hold_$corner.rpt
+    report_checks -path_delay min -scenes shift_$corner -group_path_count 5 -digits 1 > $reports/shift_hold_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+foreach scene [concat $corners [lmap corner $corners { string cat shift_ $corner }]] {
+    puts [format "Scene %-10s setup %.1f ps, hold %.1f ps" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1

@@ -26,8 +26,12 @@ foreach {layer share} $route_adjustment {
 }
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
-# Repairs on global routes, whose wires follow the moved and new cells
+# Repairs on global routes, whose wires follow the moved and new cells. The
+# SDC is read again on these wires, since it picks the register nearest the
+# mean arrival as it is read.
 estimate_parasitics -global_routing
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -29,7 +29,6 @@ read_spef $views/${design}_slow.spef
 # write_sdc names the chosen reference registers, so the file needs neither
 # the helper that chose them nor the common constraints.
 set mode $::env(VIEW_MODE)
-set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc constraints/${design}_$mode.sdc
 write_sdc $views/${design}_$mode.sdc

@@ -6,6 +6,7 @@ set design      lovage_agc
 set build_dir   [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/lovage_agc"}]
 set threads     [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set sdc_func    constraints/lovage_agc_func.sdc
+set sdc_shift   constraints/lovage_agc_shift.sdc
 set platform    $::env(FLOW_HOME)/platforms/asap7
 
 # ---------------------------------------------------------------------------
