@@ -6,9 +6,6 @@ source flow/settings.tcl
 source flow/corners.tcl
 set_thread_count $threads
 read_db $build_dir/eco/$design.odb
-set ::clock_tree_built 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 set views $build_dir/finish
@@ -30,6 +27,12 @@ extract_parasitics -ext_model_file $rc_rules
 foreach corner $corners {
     write_spef $views/${design}_$corner.spef
 }
+
+# The SDC is read on the extracted wires, since the port budgets count from
+# the register nearest the mean clock arrival as it is read.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
 write_sdc $views/$design.sdc
 
 # ---------------------------------------------------------------------------

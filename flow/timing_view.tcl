@@ -21,12 +21,15 @@ read_liberty $lib_dir/$macro_master.lib
 read_db $build_dir/eco/$design.odb
 set views $build_dir/views
 
-# The constraints leave the port drivers out of a timing view.
+read_spef $views/${design}_$corner.spef
+
+# The constraints leave the port drivers out of a timing view. They are read
+# on the wires, because the port budgets count from the register nearest the
+# mean clock arrival as the SDC is read.
 set ::env(TIMING_VIEW) 1
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
-read_spef $views/${design}_$corner.spef
 
 # The model keeps the 5% derates in its setup and hold values but leaves them
 # out of its clock-to-output and insertion delays, which the top derates again.
