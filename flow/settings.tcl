@@ -54,7 +54,10 @@ set corner_pin_span    6.0
 set north_pin_margin   10.0
 
 # Routing
-set min_routing_layer  M1
+# The detailed router keeps its wires on M2 and above and uses M1 only to
+# reach pins. An M1 wire that ran across an input pin's short stub covered
+# the cell's V0 beyond both of its edges, which breaks the kit's V0.M1.AUX.3.
+set min_routing_layer  M2
 set max_routing_layer  M7
 set signal_layers      M2-M7
 set clock_layers       M4-M7
