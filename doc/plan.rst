@@ -134,8 +134,10 @@ Window w detects when all of the following hold.
 2.5 AGC state machine
 ---------------------
 
-Each link has two states, LISTEN and HOLD, and a stable-window count S. Both
-are evaluated at the end of each window, after its detection result is known.
+Each link has two states, LISTEN and HOLD, and a stable-window count S. S is
+evaluated at the end of each window, after its detection result is known. The
+HOLD count needs no detection result and is evaluated with the window's gain
+steps, so the return to LISTEN reaches ``gainL_code`` as a step does.
 
 In LISTEN, S is incremented when window w detects and no chain stepped in w,
 and is cleared otherwise. When S reaches DET_COUNT the link locks on window w.
@@ -462,7 +464,8 @@ South, east  ``clk_core``, ``rst_core_n``                        M5
 The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that are the
 block's supply pins, with macro grids of M5 straps over every SRAM. M8 and M9
 are left to the chip grid. Static IR drop is limited to 2.5% per rail with
-2.0 mW per active SRAM. Signals and clocks route on M1 to M7.
+2.0 mW per active SRAM. Signals and clocks route on M2 to M7, and M1 holds
+only the cell pins and the vias onto them.
 
 The grid's dimensions are given in the following table.
 
@@ -485,27 +488,227 @@ from the grid's DEF into ``signoff/lovage_agc.sources.toml``, and
 7. Clock structure
 ==================
 
+7.1 Tree
+--------
+
 The clock enters at the south-east corner. A trunk of large buffers on M6 and
 M7, with double width and spacing, runs to the centre of the register load,
-and an H-tree from there feeds tap points in every region. Clock gates sit at
-those taps, each serving at most about 400 sinks, and the tree builder builds
-only the leaf nets below them. The SRAM clock pins hang on the register tree.
+and an H-tree of two levels from there feeds four tap points, one in each
+quadrant of the load. The gates of the RTL hang on the tap nets themselves
+and stand beside the tap buffer, each serving at most about 400 registers, and
+the tree builder builds only the leaf nets below them. A gate whose registers
+lie in two quadrants is copied into each, with the same enable. Each SRAM
+clock pin has a buffer of its own on the nearest tap, and the few registers on
+the free clock hang on one register leaf buffer at their tap. Every branch
+below a tap is then balanced to the latest with delay buffers, which stand
+behind the gate on a gated branch, so that they stop with it.
 
-The insertion budget at the slow corner is given in the following table.
+Every register that need not run in idle sits behind a gate of the RTL that is
+closed while its unit has no work. Only the reset synchronizers with their
+two delay flops, the register request synchronizer, and each link's input
+registers, strobe spacing counter and overrun flag stay on the free clock,
+because they must see an event in any cycle. Behind a gate of the RTL the
+registers keep their load enables, and synthesis adds no second gate level
+(``set_clock_gating -not_behind_gates``).
 
-==================  ========
-Segment             Budget
-==================  ========
-Trunk               110 ps
-H-tree              150 ps
-Gates and leaves     90 ps
-Total               350 ps
-Limit               380 ps
-==================  ========
+7.2 Gates
+---------
+
+The gates of one link are given in the following table, with their register
+counts from synthesis at E = 16. Cycle t counts from a strobe on
+``smpL_valid`` in cycle 0, and a gate passes the clock edge at the end of
+every cycle in which its enable is 1.
+
+=================  ======================  =========  ===========================================  ===============================
+Unit               Gate                    Registers  Enable (registered flags)                    Open in idle
+=================  ======================  =========  ===========================================  ===============================
+``link_capture``   ``gen_slot_gate[k]``    4 x 128    ``sample_valid`` for slot k of a word        t1 of every fourth sample
+``link_capture``   ``u_gate_port``         95         ``sample_valid``, write, lag read and        t1, t9 to t12, and t2 of every
+                                                      replay flags, ``replay_read``                fourth sample
+``link_capture``   ``u_gate_lag``          124        lag return flags                             t12
+``link_capture``   ``u_gate_replay``       97         replay return flags                          never
+``link_detector``  ``u_gate_sample``       339        ``sample_valid``                             t1
+``link_detector``  ``u_gate_energy``       102        ``valid2``                                   t2
+``link_detector``  ``u_gate_power``        121        ``valid3``                                   t3
+``link_detector``  ``u_gate_schedule``     167        ``sample_valid``, stage flags, lag           t1 to t11
+                                                      schedule, operand and part flags
+``link_detector``  ``u_gate_product``      117        part, product and ``corr_valid`` flags       t4 to t12, and t13 of a
+                                                                                                   window's last sample
+``link_detector``  ``u_gate_window``       388        window end and detection flags               t4 to t7 and t13 to t17 of a
+                                                                                                   window's last sample
+``cfo_estimator``  ``u_gate_cordic``       176        ``corr_valid``, ``busy``, ``angle_valid``    t13 to t46 of a window's last
+                                                                                                   sample
+``link_agc``       ``u_gate_step``         91         step, code change and detection flags        t5 and t6, t7 and t8 after a
+                                                                                                   step, t17 of a window
+``link_agc``       ``u_gate_lock``         126        detection, angle and request flags           t17 and t46 of a window
+``link_agc``       ``u_table_gate``        192        table write                                  register writes
+``search_lane``    ``u_gate_sequencer``    14         request, record offer, abort strobe,         never
+                                                      aborted clear, own enable copy
+``search_lane``    ``u_gate_hold``         88         request, batch boundary                      never
+``search_lane``    engine (two), sum,      376, 376,  lane enable copies                           never
+                   replay, broadcast,      368, 384,
+                   control                 174, 310
+``derotator``      front, back             354, 206   lane enable copy                             never
+``peak_select``    batch, running          256, 255   sums arriving or a merge under way           never
+``peak_select``    slot                    249        end of a search to the record's handshake    never
+=================  ======================  =========  ===========================================  ===============================
+
+``reg_bus`` has two gates for the whole block: ``u_access_gate`` (151
+registers), open from the synchronized request until the acknowledge and the
+one-cycle clear and table strobes have fallen, and ``u_config_gate`` (246
+registers), open for configuration writes. The free clock keeps 127 registers
+per link in ``link_capture`` and 8 in the reset and request synchronizers, 389
+of the 18,957 core flops. Synthesis puts 240 of the input registers behind 36
+gates that it infers from the strobe, so 99.2% of the core flops sit behind
+gates.
+
+7.3 Enables
+-----------
+
+Every enable is an OR of registered flags, forced to 1 while the core reset is
+asserted, and every gate takes ``scan_en`` on its test input. Each register
+behind a gate can change only in a cycle in which one of the flags of its
+gate is 1, so the gates change no value and no latency at the ports. An
+enable is timed to the gate's own clock pin, which the clock reaches 100 to
+200 ps before the registers behind the gate. Every enable path ends on a
+clock-gating check, which the flow and sign-off time in both modes at both
+corners. The enables that come from another unit are given in the following
+table. All others are flops of the gate's own unit.
+
+=============================  =====================  ==============================
+Enable                         From                   Gates
+=============================  =====================  ==============================
+``search_request``             ``link_agc``           Lane sequencer and hold
+``record_offered``             ``peak_select``        Lane sequencer
+``replay_read``                ``search_lane``        Capture port
+Step flags                     ``link_detector``      AGC step
+``corr_valid``                 ``link_detector``      CFO CORDIC
+Detection and angle flags      Detector, CFO          AGC lock
+Lane enable copies             ``search_lane``        Derotator front and back
+Sums arriving                  ``search_lane``        Peak selector batch, running
+Table write strobe             ``reg_bus``            AGC table
+``smpL_valid``                 Port                   Sample port data
+=============================  =====================  ==============================
+
+A register that only a bus clear or a table write changes sits behind a gate
+that the strobe itself enables. DROP_COUNT and MISSED_COUNT are cleared only
+by reset.
+
+The steps of one strobe are given in the following table. Strobes are at
+least 16 cycles apart, so a gate can still be open for one sample when the
+next arrives. Its enable then holds the flags of both.
+
+===========  =================================================================
+Cycle        Step
+===========  =================================================================
+t0           Strobe, input registers load
+t1           Word assembly, sample count, squares and clip counts, lag
+             schedule start, buffer write decision
+t2           Buffer write (every fourth sample), energies, first lag operands
+t3 to t5     Window sums, log power and total power (last sample of a
+             window), step flags to the AGC
+t6 to t8     Gain index, gain code register, ``gainL_code`` and
+             ``gainL_update`` at the port
+t9 to t12    Lag read request, SRAM read, lag entry, last lag product
+t13          Window autocorrelation (last sample of a window)
+t14 to t17   Detection, lock decision in the AGC
+t14 to t46   CORDIC angle, then search request
+===========  =================================================================
+
+7.4 Insertion delay
+-------------------
+
+In run 14 the latest branch was that of the 1,060 gates that synthesis
+inferred on the free clock. It ran from the tap through a leaf buffer, a tree
+of five to eight levels to the gates, the gate and a small tree, and 197 delay
+buffers padded every other branch to it. The gates of section 7.2 stand at the
+tap in the place of the tap's buffers, and no branch gains a level. A
+front-end gate replaces the gate leaf buffer, its tree and the inferred gate.
+The lane's sequencer and hold gates replace the register leaf buffer and the
+gate leaf buffer of the lane's tap, and the register bus's access gate
+replaces both leaf buffers of its tap.
+
+A gate stands beside its tap buffer and not at the centre of its registers.
+With the gates at their registers' centres, the unbuffered tap net took up to
+80 ps to reach a far gate, and the insertion delay came to 447 ps at the clock
+tree stage. The arrival by level at the slow corner (halfway between the early
+and late arrival) is given in the following table, for run 14's routed
+database and for the gated tree at the clock tree stage (parasitics estimated
+from placement), with the budget of the gated tree. The latest branch has no
+delay buffers, and every other branch is padded to it (197 delay buffers in
+run 14, 915 in the gated tree, where they stand behind the gates).
+
+===============================  ==============  ==================  ========
+Level                            Run 14, routed  Gated tree, placed  Budget
+===============================  ==============  ==================  ========
+Trunk, three buffers             88 ps           100 ps              90 ps
+H-tree, two levels to the taps   62 ps           65 ps               65 ps
+Tap net to the latest branch     80 ps           15 ps               20 ps
+Latest branch below the tap net  125 ps          199 ps              170 ps
+Latest register                  355 ps          379 ps              345 ps
+Limit                            380 ps          380 ps              380 ps
+===============================  ==============  ==================  ========
+
+In the gated tree the latest branch below the tap net is a tap gate (20 ps)
+and its leaf tree. The gated tree meets the limit by
+0.8 ps at the clock tree stage but misses its budget, because the deepest leaf
+trees (the peak selector's result slot and the lane's hold registers, whose
+registers span the lane) take 170 to 200 ps. Routing added 4 ps in run 14.
 
 Skew is limited to 60 ps over every clk_core sink, SRAM clock pins included.
 This block is one flat level, so the sign-off timing is already flat and no
 separate flat-timing run is needed.
+
+7.5 Idle power
+--------------
+
+The idle standard-cell power of run 14's routed database is given by group in
+the following table (typical corner, activity of the gate-level idle run over
+its 4,000 ns window), with the figure expected for the gates of section 7.2.
+A register clocked in every cycle draws 1.98 uW at its clock pin (2.48 mW for
+1,253 ungated registers), and a sink of the free-clock leaf trees 3.9 uW
+(8.91 mW for 1,058 inferred gates and 1,253 registers). The front-end gates
+clock about 235 registers a cycle per link on average in idle, of about 2,650
+registers behind them.
+
+======================================  ==========  ==========  =============================================
+Group                                   Run 14      Expected    Basis
+======================================  ==========  ==========  =============================================
+Trunk and H-tree buffers                0.35 mW     0.40 mW     135 gate clock pins on the tap nets
+Tap leaf buffers                        0.28 mW     0.10 mW     6 instead of 8, on small trees
+Leaf trees on the free clock            8.91 mW     0.7 mW      185 free sinks instead of 2,311
+Delay buffers                           0.51 mW     0.5 mW      most behind gates, at the gate's duty
+SRAM clock buffers (estimate)           0.37 mW     0.37 mW     unchanged
+Gates of the RTL                        0.03 mW     0.10 mW     92 gates and 43 tap copies
+Gates from synthesis                    1.31 mW     0.05 mW     36 gates on the input registers
+Leaf trees behind gates                 1.35 mW     1.1 mW      705 register clocks a cycle in the front ends
+Register clock pins behind gates        0.86 mW     1.40 mW     705 register clocks a cycle
+Register clock pins on the free clock   2.48 mW     0.30 mW     149 registers
+Fabric clock                            0.11 mW     0.11 mW     unchanged
+Data (registers and logic)              3.63 mW     3.7 mW      load multiplexers behind the gates
+Total                                   20.21 mW    8.8 mW
+======================================  ==========  ==========  =============================================
+
+The front ends run alike in all three workloads, so every saving but the
+lanes' own falls on full load as well. The expected figures are therefore
+about 8.8 mW in idle, 24 mW with one link searching and 55 mW at full load,
+which gives 16% and 44% against the specification's 18% and 48%.
+The power-ratio check on the clock tree stage of the gated design, with
+parasitics estimated from placement and no routing, gave the figures of the
+following table.
+
+==========  ====================  =============================
+Run         Run 14, routed        Gated tree, clock tree stage
+==========  ====================  =============================
+Idle        20.21 mW (30.1%)      8.92 mW (15.7%)
+One link    53.2% of full load    24.91 mW (43.8%)
+Full load   about 67 mW           56.89 mW
+==========  ====================  =============================
+
+A second gate level behind the front-end gates was not chosen. It would save
+at most about 0.6 mW of register clocks, but its latest branch would be a
+gate and a tree deeper, and every other branch would carry that much more
+delay in front of or behind its gate.
 
 8. Power and test
 =================
@@ -514,14 +717,13 @@ Idle (three links listening to noise) must draw at most 18% of the
 standard-cell power of full load (three lanes searching), and one link
 searching at most 48%. Every engine, broadcast, template and derotator
 register is clocked only during a search and holds its value otherwise. At
-least 92% of core flops sit behind clock gates, either the RTL's own gates
-(lanes, peak selectors, gain tables, configuration) or gates that synthesis
-infers from load enables. LVT is the main flavour, and SLVT is held to at most
-32% of cells.
+least 92% of core flops sit behind clock gates. Section 7.2 lists the gates,
+and synthesis infers gates only on the free clock. LVT is the main flavour,
+and SLVT is held to at most 32% of cells.
 
 Full scan uses SDFH flops swapped in after the floorplan and stitched by
 location after the first global placement. The synthesized netlist at
-E = 16 has 19,052 registers, of which 19,045 are scan flops after the
+E = 16 has 19,055 registers, of which 19,048 are scan flops after the
 reset synchronizers are left out. With at most 450 flops a chain (500 less
 10%), the core needs 43 chains and the fabric domain one, so K = 44. No chain
 crosses clock domains or ends on a synchronizer's first stage, and every clock
