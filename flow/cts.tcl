@@ -65,7 +65,7 @@ proc sink_mean {sinks axis} {
 # ---------------------------------------------------------------------------
 # The tree builder would give the SRAMs a tree of their own, balanced apart
 # from the registers. Their clock pins leave the clock net here and are hung
-# on the register leaves once the tree stands.
+# on the taps once the tree stands.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -127,7 +127,21 @@ set load_y [sink_mean $sinks 1]
 # block. Such a gate gets a copy for each region that holds at least
 # gate_copy_loads of its loads, with the same clock, enable and test inputs.
 # Fewer loads stay with the region that holds the most. The gate and each copy
-# then stand at the centre of their own loads.
+# then stand at the centre of their own loads, where the H-tree below counts
+# them, and move to their taps once the taps stand.
+#
+# Gates enabled by a port's own strobe stay beside their registers at the
+# pins. At a tap the strobe would cross half the block to a gate whose clock
+# arrives a leaf tree early.
+set port_gates {*u_sample_port*}
+
+proc port_gate {inst} {
+    foreach pattern $::port_gates {
+        if {[string match $pattern [$inst getName]]} { return 1 }
+    }
+    return 0
+}
+
 proc quadrant {x y} {
     expr {($x >= $::load_x ? 2 : 0) + ($y >= $::load_y ? 1 : 0)}
 }
@@ -143,6 +157,7 @@ set gate_copies 0
 foreach sink $sinks {
     set gate [[lindex $sink 2] getInst]
     if {![string match ICG* [[$gate getMaster] getName]] || [lindex $sink 3] < $tap_gate_sinks} continue
+    if {[port_gate $gate]} continue
     set gated  [[$gate findITerm GCLK] getNet]
     set groups {}
     foreach iterm [$gated getITerms] {
@@ -265,10 +280,17 @@ puts "Trunk buffers: [llength $trunk_points], run [format %.1f $run] um"
 # ---------------------------------------------------------------------------
 # H-tree buffers and taps
 # ---------------------------------------------------------------------------
-# Clock gates of many registers hang on the tap itself. The other gates and
-# the ungated registers of the tap hang on two leaf buffers at their centres,
-# so that every kind is one cell below the tap and the tree builder gives the
-# small gates a tree of their own.
+# The gates of the RTL (the clock_gate wrapper's u_icg and its tap copies) and
+# any other gate of many registers hang on the tap itself, so that a gate of
+# the RTL stands in the place of a tap buffer and adds no level, however few
+# registers it has. Such a gate moves next to the tap buffer, because the tap
+# net has no buffers: a gate at the centre of its loads waited up to 80 ps for
+# the tap net's wire, and its own tree covers that distance faster. The gates
+# that synthesis infers on the free clock and the ungated registers of the tap
+# hang on two leaf buffers at their centres, so that every kind is one cell
+# below the tap and the tree builder gives the small gates a tree of their
+# own. A tap whose registers all sit behind gates of the RTL gets neither leaf
+# buffer.
 proc leaf_buffer {tap_net kind sinks} {
     set index [llength $::leaf_roots]
     set name  clock_${kind}_buffer_$index
@@ -290,13 +312,17 @@ proc tap_sinks {tap_net sinks} {
     set registers   {}
     set small_gates {}
     foreach sink $sinks {
-        set master [[[lindex $sink 2] getInst] getMaster]
+        set inst   [[lindex $sink 2] getInst]
+        set master [$inst getMaster]
         if {![string match ICG* [$master getName]]} {
             lappend registers $sink
-        } elseif {[lindex $sink 3] >= $::tap_gate_sinks} {
+        } elseif {[port_gate $inst]} {
+            lappend small_gates $sink
+        } elseif {[lindex $sink 3] >= $::tap_gate_sinks || [string match *u_icg* [$inst getName]]} {
             set iterm [lindex $sink 2]
             $iterm disconnect
             $iterm connect [$::block findNet $tap_net]
+            place_at $inst {*}[inst_center [[[$::block findNet $tap_net] getFirstOutput] getInst]]
         } else {
             lappend small_gates $sink
         }
@@ -410,32 +436,13 @@ clock_tree_synthesis -clk_nets [concat $leaf_roots [list [$fabric getName]]] \
     -apply_ndr none
 
 # ---------------------------------------------------------------------------
-# Sample buffers on the register leaves
+# Sample buffers at the taps
 # ---------------------------------------------------------------------------
 # An SRAM clock pin loads as much as some 50 register clock pins, so each one
-# gets a leaf buffer of its own. That buffer hangs on the net above the
-# nearest ungated register leaf, at the same depth as the leaf buffers there.
-set leaves {}
-set pending [lsearch -all -inline $leaf_roots clock_leaf_*]
-while {[llength $pending]} {
-    set net [$block findNet [lindex $pending 0]]
-    set pending [lrange $pending 1 end]
-    set registers 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[string match BUF* [$master getName]] && [$master getType] eq "CORE"} {
-            set out [[$iterm getInst] findITerm Y]
-            if {[$out getNet] ne "NULL"} { lappend pending [[$out getNet] getName] }
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
-            incr registers
-        }
-    }
-    if {$registers} {
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL"} { lappend leaves [list {*}[inst_center [$driver getInst]] $driver] }
-    }
-}
+# gets a buffer of its own, hung on the nearest tap net and balanced below
+# with the other branches. Most registers beside the macros sit behind gates,
+# so the nearest register leaf on the free clock can lie far from a macro.
+set sram_roots {}
 set index 0
 foreach pin $sram_pins {
     lassign [$pin getAvgXY] found pin_x pin_y
@@ -443,23 +450,24 @@ foreach pin $sram_pins {
     set pin_y [expr {$pin_y / double($dbu)}]
     set best ""
     set best_distance 1e9
-    foreach leaf $leaves {
-        set distance [expr {abs([lindex $leaf 0] - $pin_x) + abs([lindex $leaf 1] - $pin_y)}]
+    foreach net $tap_nets {
+        lassign [inst_center [[[$block findNet $net] getFirstOutput] getInst]] tap_x tap_y
+        set distance [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
-            set best [lindex $leaf 2]
+            set best $net
         }
     }
-    set parent [[[$best getInst] findITerm A] getNet]
-    set name   clock_sram_buffer_$index
-    set net    clock_sram_$index
+    set name clock_sram_buffer_$index
+    set net  clock_sram_$index
     place_buffer $name $sram_buffer $pin_x $pin_y
-    connect_pin [$parent getName] $name/A
+    connect_pin $best $name/A
     make_net $net
     connect_pin $net $name/Y
     $pin connect [$block findNet $net]
     lappend tree_buffers $name
-    puts [format "%s/clk on %s below %s" [[$pin getInst] getName] $name [$parent getName]]
+    lappend sram_roots $name/A [$block findNet $net]
+    puts [format "%s/clk on %s below %s" [[$pin getInst] getName] $name $best]
     incr index
 }
 
@@ -468,8 +476,10 @@ foreach pin $sram_pins {
 # ---------------------------------------------------------------------------
 # The tree builder balances each leaf net on its own, so a gated branch, one
 # gate and some levels deeper, ends later than an ungated one. Every branch
-# below a tap (a register leaf buffer or a clock gate) gets delay buffers in
-# front of it until its mean latency at the slow corner meets the latest.
+# below a tap (a register leaf buffer, a clock gate or a sample buffer) gets
+# delay buffers until its mean latency at the slow corner meets the latest.
+# A gate gets them behind it, so that they stop with the gate, because the
+# tap gates need some 900 of them in all.
 proc branch_sinks {root_output} {
     set found {}
     set pending [list $root_output]
@@ -497,8 +507,10 @@ proc balance_branches {roots tolerance} {
     global branch_means branch_added delay_step
     estimate_parasitics -placement
     set latencies [clock_sink_latencies clk_core slow]
-    set means {}
+    set means   {}
+    set outputs {}
     foreach {root output} $roots {
+        dict set outputs $root $output
         set times {}
         foreach name [branch_sinks $output] {
             foreach pin [list $name/CLK $name/clk] {
@@ -530,8 +542,13 @@ proc balance_branches {roots tolerance} {
         set count [expr {max(1, int(floor($missing / $delay_step)))}]
         dict set branch_added $root $count
         for {set step 0} {$step < $count} {incr step} {
-            insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins [string map {\\ {}} $root]] \
-                -buffer_name clock_delay_buffer -net_name clock_delay
+            if {[string match */CLK $root]} {
+                insert_buffer -buffer_cell $::delay_buffer -net [get_nets [[dict get $outputs $root] getName]] \
+                    -buffer_name clock_delay_buffer -net_name clock_delay
+            } else {
+                insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins [string map {\\ {}} $root]] \
+                    -buffer_name clock_delay_buffer -net_name clock_delay
+            }
             incr added
         }
     }
@@ -541,7 +558,7 @@ proc balance_branches {roots tolerance} {
 }
 
 # {input pin, output net} of every branch root
-set roots {}
+set roots $sram_roots
 foreach net $leaf_roots {
     set driver [[$block findNet $net] getFirstOutput]
     lappend roots [[$driver getInst] getName]/A [$driver getNet]
