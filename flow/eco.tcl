@@ -61,8 +61,12 @@ source flow/shift_hold.tcl
 # test_mode is constant under case analysis, so repair leaves its nets alone.
 # The inverter that feeds both reset bypass gates drives about 170 um of wire,
 # and its slew was 0.39 ns at sign-off, so it is made four times stronger.
+# It is placed again with the new cells, since the wider cell can overlap a
+# neighbour where it stands.
+set replaced {}
 foreach inst [get_cells -quiet *reset_bypass.u_mode_invert] {
     replace_cell $inst INVx4_ASAP7_75t_R
+    lappend replaced [get_full_name $inst]
 }
 
 # In shift mode the raw fabric reset is timed from the mean clock arrival, and
@@ -77,7 +81,7 @@ for {set step 0} {$step < 2} {incr step} {
 set held {}
 set added {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
+    if {[dict exists $before [$inst getName]] && [string map {\\ {}} [$inst getName]] ni $replaced} {
         dict set held [$inst getName] [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     } elseif {[[$inst getMaster] getType] eq "CORE"} {
