@@ -377,6 +377,83 @@ it, so at E = 64 the replayed region stays 1,024 - 511 - 270 = 243 samples
 clear of the write pointer. The overwrite guard of section 2.9 covers the
 cases in which the base is already old.
 
+4.4 Cell count as built
+-----------------------
+
+The standard cells of the routed netlist of run 18 are counted by unit in the
+following table, against the first size estimate of each unit at E = 16.
+``scripts/cell_count_by_unit.py`` generates the table from the routed netlist
+and its DEF. A cell takes the unit of its instance name. A cell that synthesis
+or layout named on its own takes the unit of the nearest registers that it
+drives, or else of the nearest that drive it. Clock-tree and scan-enable cells
+are counted apart, and hold buffers are counted in their units and shown
+again in the last column. The ratio is the mean of the three links over the
+estimate. The sample port holds the input registers beside the west pins,
+which the capture estimate included, so it has no estimate of its own.
+
+=======================  ========  ======  ======  ======  =======  =====  ============
+Unit                     Estimate  Link 0  Link 1  Link 2  Total    Ratio  Hold buffers
+=======================  ========  ======  ======  ======  =======  =====  ============
+sample_port                        840     1,004   753     2,597           1,312
+link_capture             1,500     6,212   6,072   6,318   18,602   4.13   8,077
+link_detector            2,000     10,642  10,977  10,441  32,060   5.34   2,152
+link_agc                 1,400     2,877   2,830   2,901   8,608    2.05   739
+cfo_estimator            1,000     1,560   1,599   1,541   4,700    1.57   222
+search_lane              2,120     6,098   5,893   5,960   17,951   2.82   2,356
+corr_engine (x16)        4,320     6,051   6,101   6,157   18,309   1.41   745
+derotator                3,000     4,798   4,769   4,859   14,426   1.60   704
+peak_select              2,500     6,622   6,407   6,453   19,482   2.60   1,521
+
+Front end                5,900     22,131  22,482  21,954  66,567   3.76   12,502
+Search lane              11,940    23,569  23,170  23,429  70,168   1.96   5,326
+Link                     17,840    45,700  45,652  45,383  136,735  2.55   17,828
+
+reg_bus                  3,000                             2,829    0.94   352
+Resets (top level)                                         47              12
+Clock tree                                                 2,657           0
+Scan enable and outputs                                    625             0
+Unattributed                                               0               0
+
+Standard cells           56,520                            142,893  2.53   18,192
+=======================  ========  ======  ======  ======  =======  =====  ============
+
+Besides these cells, the block holds 12 sample-buffer macros, 8,836 taps and
+end caps and 520,013 fill cells.
+
+Each link's front end (sample port, capture, detector, AGC and CFO estimator)
+comes to about 22,200 routed cells against the 5,900 of the estimate, and to
+about 16,500 in synthesis (the same script on the synthesized netlist of
+run 18), against about 13,900 in run 15. The difference lies in the registers
+behind the gates of the RTL (section 7.2). In run 15 synthesis inferred 1,058
+gates on the front-end registers, which took over their load enables. Synthesis
+now adds no gate behind a gate of the RTL, so every such register keeps its
+load enable as a multiplexer on its own output. A trace of the routed netlists
+finds that multiplexer in front of 7,605 of the 7,962 registers of capture,
+detector, AGC and CFO estimator in run 18, against 2,409 of 8,322 in run 15.
+The 363 sample-port registers load at every clock edge that reaches them and
+have none. The synthesized netlist of run 18 holds 100 clock gates, two of them
+inferred.
+
+The detector is the largest front-end unit and carries most of the rise, with
+about 9,360 synthesized cells a link against 7,700 in run 15. It squares the
+samples of each chain in 6-bit partial products so that each step fits one
+1.6 GHz cycle, keeps four 29-bit window powers, and forms the lag-64 products
+and the detection ratio in pipelined multipliers, with 1,234 registers a link.
+The capture unit synthesizes to about 3,150 cells and has 835 registers, 512 of
+them in the four 128-bit word assemblers. Layout then adds about 2,700 hold
+buffers a link to it. Tracing them on the routed netlist puts 6,454 of the
+unit's 8,077 on the paths into the write data and address pins of the sample
+buffers. They answer the hold time of the typical-only SRAM view, derated by
+10%, and their number is an estimate. The AGC keeps its 32-entry gain table in
+192 flops a link and comes to about twice its estimate, and the CFO estimator
+to about 1.6 times its own.
+
+The planned size of the block is now the measured one at E = 16. The estimate
+gave about 56,500 synthesized cells at that value. Synthesis gives 114,012
+standard cells and the routed block 142,893, of which 18,192 are hold buffers
+and 2,657 clock-tree cells, besides the twelve macros. E stays at 16, the
+lowest value of the accepted range.
+
 5. Memories
 ===========
 
