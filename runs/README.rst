@@ -37,6 +37,10 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 12      Frozen outline, sign-off       ECO, GDS        3.9       0.0          12.0      0           0      35,979
 13      ECO margins, first try         ECO, GDS        6.4       0.0          11.9      0           0      35,980
 14      ECO for sign-off misses        ECO, GDS        5.0       0.0          12.0      0           0      35,978
+15      Rebuild, power groups, views   ECO, GDS        5.0       0.0          12.0      0           1      35,978
+16      SDC on wires, shift hold       ECO, GDS        16.5      0.0          12.1      0           n/a    36,379
+17      Signals from M2                ECO, GDS        13.6      0.0          12.0      0           0      n/a
+18      Gated front ends, port regs    ECO, GDS        15.3      0.0          10.7      0            n/a   36,852
 ======  =============================  ==============  ========  ===========  ========  ==========  =====  ===============
 
 2. Records
@@ -68,3 +72,12 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
   sign-off run on it.
 - 14_eco_slew_and_removal.rst: the ECO for the slew, removal and setup misses
   of run 12, with run 13 as a first attempt.
+- 15_power_groups_and_views.rst: the block rebuilt on a new build machine,
+  its power by clock group and unit, and the hand-off views.
+- 16_port_timing_and_shift_mode.rst: why the flow read port paths 10 ps better
+  than sign-off, one SDC per mode, and the shift-mode hold step.
+- 17_v0_enclosure.rst: the V0.M1.AUX.3 marker traced to M1 routing across pin
+  stubs, and signals routed from M2.
+- 18_gated_front_ends.rst: gates of the RTL for every front-end and lane
+  register, the port registers, three variants of the gate placement, and
+  the recorded whole sign-off run.

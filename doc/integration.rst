@@ -1,0 +1,430 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst  Lovage-AGC as a hard block in the chip
+.. ---------------------------------------------------------------------------
+
+====================================
+Lovage-AGC Integration Notes
+====================================
+
+1. Block
+========
+
+Lovage-AGC is handed to the chip as one hard block, ``lovage_agc``, on ASAP7.
+It runs on ``clk_core`` at 1.6 GHz and on ``clk_fabric`` at 400 MHz, holds
+twelve ``fakeram_256x128`` sample buffers, and serves the three links of the
+access point from a single instance. Its function, ports and registers are
+given in the Lovage-AGC Plan and the Lovage-AGC Interface Specification. This
+document gives what the chip needs to place, clock, power and test it.
+
+The figures below come from run 18 (commit 504b1dd) unless another run is
+named. Its flow figures are setup +15.3 ps and hold +27.3 ps at the slow
+corner, setup +148.9 ps and hold +10.7 ps at the fast corner, shift-mode hold
++10.7 ps, no router violation, a routed insertion delay of 400.1 ps and a skew
+of 42.3 ps. The block is not signed off, and its insertion delay misses the
+specification's 380 ps (section 7).
+
+The hand-off views are listed in the following table. ``make views`` writes
+them from the routed ECO database into ``build/lovage_agc/views/`` and then
+checks the abstract against the netlist and the routed DEF.
+
+================  ============================  =============================================
+View              File                          Content
+================  ============================  =============================================
+Layout            ``lovage_agc.gds``            Routed layout with the cell layouts merged,
+                                                as the finish stage wrote it
+Abstract          ``lovage_agc.lef``            Outline, pins, M7 supply straps, obstructions
+                                                on M1 to M7
+Netlist           ``lovage_agc.v``              Routed netlist without fill and taps
+Physical netlist  ``lovage_agc_physical.v``     Every cell, fill and taps included, with the
+                                                supply connections
+Parasitics        ``lovage_agc_slow.spef``,     One extraction, written once for each corner
+                  ``lovage_agc_typical.spef``,
+                  ``lovage_agc_fast.spef``
+Timing            ``lovage_agc_slow.lib``,      Timing model of the routed block at each
+                  ``lovage_agc_typical.lib``,   corner, written one corner a session
+                  ``lovage_agc_fast.lib``
+Constraints       ``lovage_agc_func.sdc``,      Each mode as sign-off reads it, drivers and
+                  ``lovage_agc_shift.sdc``      case analysis included, with the reference
+                                                registers of the port budgets resolved
+================  ============================  =============================================
+
+In run 18 the abstract check passed with 751 of 751 ports on their edges and
+layers, obstructions on M1 to M7 only and 26 M7 straps for each supply. The
+constraint files name the register from which the port budgets count
+(section 3.3), so they need neither the sign-off command's helper that chose
+it nor ``constraints/``. The timing models keep the 5% derates in their setup
+and hold values and leave them out of their clock-to-output and insertion
+delays, which the top derates again. The model writer drops path exceptions
+given with ``-to`` or ``-through``, so the 625 ps bound on the raw resets is
+taken from the constraint file and not from the model. In run 15 the models
+agreed with the block's own timing within 0.03 ps on setup and hold and within
+1.75 ps on clock-to-output without derates, compared at one slew and load
+point. The models of run 18 were not compared.
+
+The sample buffers are abstract views of the kit. They are empty cells in the
+GDS, and their timing comes from a typical-only Liberty view.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The outline of the routed DEF is given in the following table. The block is
+placed unrotated, with its west edge toward the digital front end, its east
+edge toward the demodulator, its north edge toward the fabric bus and its
+south-east corner toward the clock spine.
+
+===========  ======================  ======================  ===========
+Outline      Size                    Lower left              Area
+===========  ======================  ======================  ===========
+Die          282.528 x 203.040 um    (0, 0)                  57,364 um2
+Core         278.208 x 198.720 um    (2.160, 2.160)          55,285 um2
+===========  ======================  ======================  ===========
+
+2.2 Pins
+--------
+
+Every signal pin lies on the die edge, on M4 on the west and east edges and
+on M5 on the north and south edges, and each pin's exact shape is in the
+abstract. The bits of one port are not in order along the edge, and ports of
+different links interleave, because the pins were placed for the shortest
+wires inside the block. ``scripts/pin_map.py`` generates the table below from
+the routed DEF of run 18.
+
+The signal pins are given in the following table by edge. From and To are the
+first and last pin of a port in um along its edge, y on the west and east edges
+and x on the north and south edges of the 282.528 x 203.040 um die.
+
+=====  ================  ======  ====  =====  =======  =======
+Edge   Port              Dir     Pins  Layer  From     To
+=====  ================  ======  ====  =====  =======  =======
+West   smp0_data[95:0]   input   96    M4     1.068    121.452
+West   smp1_data[95:0]   input   96    M4     2.508    201.900
+West   smp2_data[95:0]   input   96    M4     3.180    197.292
+West   smp0_valid        input   1     M4     8.460    8.460
+West   gain0_code[23:0]  output  24    M4     75.372   128.940
+West   gain0_update      output  1     M4     78.828   78.828
+West   gain2_code[23:0]  output  24    M4     85.260   92.076
+West   gain1_code[23:0]  output  24    M4     93.900   101.964
+West   smp1_valid        input   1     M4     103.116  103.116
+West   gain1_update      output  1     M4     108.012  108.012
+West   gain2_update      output  1     M4     117.996  117.996
+West   smp2_valid        input   1     M4     178.668  178.668
+North  scan_in[43:0]     input   44    M5     180.012  270.156
+North  scan_out[43:0]    output  44    M5     193.644  205.836
+North  ahb_hwdata[31:0]  input   32    M5     194.316  270.252
+North  ahb_hrdata[31:0]  output  32    M5     195.660  201.036
+North  ahb_hready        input   1     M5     201.516  201.516
+North  ahb_hsel          input   1     M5     201.804  201.804
+North  ahb_htrans[1:0]   input   2     M5     201.900  270.348
+North  ahb_hreadyout     output  1     M5     202.284  202.284
+North  ahb_hresp         output  1     M5     202.380  202.380
+North  ahb_hwrite        input   1     M5     202.572  202.572
+North  ahb_haddr[11:0]   input   12    M5     202.764  203.820
+North  ahb_hsize[2:0]    input   3     M5     203.916  204.108
+North  test_mode         input   1     M5     228.588  228.588
+North  scan_en           input   1     M5     239.148  239.148
+North  ahb_hprot[3:0]    input   4     M5     270.444  275.148
+North  ahb_hburst[2:0]   input   3     M5     275.244  275.436
+North  clk_fabric        input   1     M5     276.588  276.588
+North  rst_fabric_n      input   1     M5     276.684  276.684
+East   res0_data[63:0]   output  64    M4     2.508    107.244
+East   res2_data[63:0]   output  64    M4     63.468   89.580
+East   res2_valid        output  1     M4     80.268   80.268
+East   res2_ready        input   1     M4     81.036   81.036
+East   res0_ready        input   1     M4     100.908  100.908
+East   res0_valid        output  1     M4     101.484  101.484
+East   res1_data[63:0]   output  64    M4     107.436  161.100
+East   res1_ready        input   1     M4     121.164  121.164
+East   res1_valid        output  1     M4     127.020  127.020
+South  clk_core          input   1     M5     276.588  276.588
+South  rst_core_n        input   1     M5     276.684  276.684
+=====  ================  ======  ====  =====  =======  =======
+
+2.3 Keep-outs
+-------------
+
+The block uses the layers up to M7 for signals, clocks and supplies, and the
+abstract obstructs M1 to M7 over the whole outline. M8 and M9 are left to the
+chip's power grid (section 5). The coupling of any chip wire over the block to
+the block's M7 wires was not analysed.
+
+The block needs no halo of its own. The 2.16 um margin between core and die
+holds only the pin wires and the ends of the M7 straps. Chip cells and wires
+below M8 must stay outside the outline, and the chip's own spacing rules to
+the outline apply.
+
+3. Clocks and port timing
+=========================
+
+3.1 Clock entry
+---------------
+
+``clk_core`` enters on the south edge at x = 276.588 um, 5.94 um from the
+south-east corner, with ``rst_core_n`` beside it. ``clk_fabric`` and
+``rst_fabric_n`` enter at the same place on the north edge. Inside, three
+trunk buffers with wires of double width and spacing on M6 and M7 carry
+``clk_core`` 209.5 um north and then west to the centre of the register load
+at (167.7, 100.6) um (run 18, clock tree stage). A two-level H-tree feeds four
+tap points from there. The clock gates of the RTL hang on the tap nets beside
+the tap buffers, and the leaf trees hang below them.
+
+The timing of the block assumes that each clock pin is driven by a cell as
+strong as ``BUFx8_ASAP7_75t_R``, every other input by one as strong as
+``BUFx2_ASAP7_75t_R``, and that every output drives 10 fF.
+
+3.2 Insertion delay
+-------------------
+
+The mean clock arrival at the registers is the delay that the chip's spine
+must balance against the rest of the chip. It was measured on the ECO
+database of run 18 with the finish SPEF and the functional SDC, one corner a
+session, and is given in the following table. Each sink's arrival is taken
+midway between its early and late arrival under the 5% derates of the
+constraints. The twelve SRAM clock pins are given apart.
+
+============  ======  ==========  ============  ==================
+Clock         Corner  Sinks       Mean arrival  Earliest, latest
+============  ======  ==========  ============  ==================
+clk_core      slow    19,170      378.5 ps      357.7, 400.1 ps
+clk_core      fast    19,170      233.7 ps      224.2, 251.6 ps
+clk_fabric    slow    98          102.7 ps      101.0, 103.5 ps
+clk_fabric    fast    98          67.2 ps       64.6, 68.3 ps
+SRAM clocks   slow    12          383.7 ps      379.9, 389.7 ps
+SRAM clocks   fast    12          235.8 ps      233.4, 239.5 ps
+============  ======  ==========  ============  ==================
+
+The spine must deliver ``clk_core`` so that 378.5 ps after the pin at the slow
+corner, and 233.7 ps at the fast one, lines up with the clock of the logic
+that exchanges data with the block. The port budgets count from the register
+whose arrival is nearest the mean (section 3.3). The constraint files of the
+views name ``gen_link[1].u_lane.u_peak.batch_hypothesis[1][7]`` for
+``clk_core``, at 378.4 ps (slow) and 233.7 ps (fast), and
+``u_reg_bus.state[3]`` for ``clk_fabric``, at 102.9 ps and 67.0 ps. A session
+that reads ``constraints/`` at one corner picks another register within
+0.5 ps of these.
+
+The latest ``clk_core`` register is the strobe register of link 0's sample
+port (``gen_link[0].u_sample_port.port_valid``) at 400.1 ps, 20.1 ps above the
+specification's insertion limit of 380 ps, so the block misses that limit. The
+skew over all ``clk_core`` sinks is 42.3 ps against 60 ps (run 18, ECO clock
+report, slow corner). The gates of the RTL hang unbuffered on the tap nets,
+and routing adds 20 to 35 ps. With every gate at its tap the clock tree stage
+gave 339.8 ps (run 18, variant a), and with each link's pins grouped the
+routed block gave 385.6 ps (run 18, variant c). The shift mode uses the same
+tree with every gate open, and its arrivals were not measured.
+
+3.3 Port budgets
+----------------
+
+Every port budget counts from the clock arrival at the reference register of
+its clock at the same corner (section 3.2). An input budget is the time after
+that arrival by which the data must be at the pin, and an output budget is the
+time that the chip takes from the pin to its own register. The budgets of each
+mode are given in the following table, from ``constraints/`` of run 18.
+
+======================================================  =====  ==========  ========  ========
+Ports                                                   Mode   Clock       Input     Output
+======================================================  =====  ==========  ========  ========
+``smpL_data``, ``smpL_valid``                           func   clk_core    250 ps
+``gainL_code``, ``gainL_update``                        func   clk_core              280 ps
+``resL_ready``                                          func   clk_core    310 ps
+``resL_data``, ``resL_valid``                           func   clk_core              310 ps
+``ahb_*``                                               func   clk_fabric  1,250 ps  1,250 ps
+``scan_en``, ``scan_in[42:0]``, ``scan_out[42:0]``      func   clk_core    125 ps    125 ps
+``scan_in[43]``, ``scan_out[43]``                       func   clk_fabric  500 ps    500 ps
+Every port of a domain, resets included                 shift  its own     2,500 ps  2,500 ps
+======================================================  =====  ==========  ========  ========
+
+The minimum budget of every port is 0, so the chip's paths to and from the
+block must meet hold with no delay counted outside it. In the functional mode
+``scan_en`` and ``test_mode`` must be held at 0, and in the shift mode at 1.
+The constraints hold them at these values, so no transition of either is timed.
+The setup uncertainty is 20 ps on ``clk_core`` and 75 ps on ``clk_fabric``, and
+the hold uncertainty is 8 ps on both. In the shift mode both clock ports carry
+the 100 MHz tester clock. In the functional mode the resets are asynchronous
+and need no timing relation to either clock (section 4). Their paths to the
+synchronizers are bounded to 625 ps from the clock edge, with the clock latency
+ignored.
+
+4. Resets
+=========
+
+Both resets are asserted asynchronously and released through synchronizers
+inside the block. Each must be held low for at least 10 ns with both clocks
+running, and they may be asserted alone or together in any order. The
+lengths and release times are given in the following table (Lovage-AGC
+Interface Specification, section 6).
+
+================  ==================================  =====================  ====================================
+Reset             Clears                              Minimum low            Release inside the block
+================  ==================================  =====================  ====================================
+``rst_core_n``    Capture, detection, AGC, search,    10 ns (16 clk_core     Core logic 5 to 6 clk_core cycles
+                  results, core-side registers        and 4 clk_fabric       after the rise, CORE_IN_RESET 3 to
+                                                      cycles)                5 clk_fabric cycles after the rise
+``rst_fabric_n``  Fabric-side registers and the bus   10 ns                  3 to 5 clk_fabric cycles after the
+                  interface                                                  rise
+================  ==================================  =====================  ====================================
+
+A reset of one domain alone is seen at the ports as the following table
+gives. Every output comes from a register, so neither raw reset reaches an
+output directly.
+
+=========================  ==========================================  ==========================================
+Ports                      ``rst_core_n`` alone                        ``rst_fabric_n`` alone
+=========================  ==========================================  ==========================================
+``smpL_valid``,            Strobes are ignored and not numbered        Samples are taken as usual
+``smpL_data``
+``gainL_code``,            Every chain shows the default code 48,      The core runs on its last configuration
+``gainL_update``           with no update pulse
+``resL_valid``,            ``resL_valid`` is 0, and the slot is        Records are offered as usual
+``resL_data``              empty after the reset
+Core-side registers        Two-cycle ERROR while CORE_IN_RESET is 1.   A posted write completed before the
+on ``ahb_*``               A waiting read ends with ERROR, and a       reset is still applied
+                           posted write not yet applied is discarded
+                           and sets WRITE_LOST
+Fabric-side registers      Answer as usual                             From the third fabric edge after the
+on ``ahb_*``                                                           fall, ``ahb_hreadyout`` is 1 and
+                                                                       ``ahb_hresp`` 0. A transfer whose
+                                                                       address phase ends in reset is held
+                                                                       and then gets the two-cycle ERROR,
+                                                                       and one still waiting at the fall is
+                                                                       abandoned
+=========================  ==========================================  ==========================================
+
+A core reset returns all configuration and the gain tables to their
+defaults and sets CORE_STATUS.RELOAD, so software must reload them. With
+``test_mode`` at 1 the synchronizers are bypassed and both internal resets
+follow their ports directly.
+
+5. Power
+========
+
+5.1 Supply pins
+---------------
+
+The block's supply pins are its M7 straps, which run the full height of the
+core. They are 0.544 um wide and 10.8 um apart for each net, and VDD and VSS
+alternate 5.4 um apart. Below them the grid has M5 and M6 straps every 5.4 um
+and M1 and M2 rails, with M5 straps every 2.16 um over each SRAM.
+``scripts/pin_map.py --supplies`` generates the table below from the routed
+DEF of run 18.
+
+The supply pins are given in the following table, in um, for a die of 282.528 x
+203.040 um.
+
+===  =====  ======  =====  ======  =======  =======  ================
+Net  Layer  Straps  Width  Pitch   First x  Last x   y span
+===  =====  ======  =====  ======  =======  =======  ================
+VDD  M7     26      0.544  10.800  9.560    279.560  2.151 to 200.889
+VSS  M7     26      0.544  10.800  4.160    274.160  2.151 to 200.889
+===  =====  ======  =====  ======  =======  =======  ================
+
+5.2 Feed points and IR drop
+---------------------------
+
+The block's static IR drop is analysed with the chip grid assumed to run
+horizontal M8 straps of each net every 43.2 um, VDD from y = 10.8 um and VSS
+from y = 32.4 um. The supply enters at the crossings of those straps with the
+block's M7 straps of the same net, which ``scripts/power_sources.py`` lists in
+``signoff/lovage_agc.sources.toml``. For the grid of run 18 the file holds 130
+feed points for VDD (26 straps at five heights) and 104 for VSS (26 straps at
+four heights). The chip grid must provide M8 straps and M7 to M8 vias at least
+at these crossings, or the analysis does not hold.
+
+The block's worst static drop is 2.17% (15.2 mV), from run 12, with 2.0 mW for
+each active SRAM. That analysis ran on the block of run 12 with 125 feed points
+for VDD, since its list had none on the easternmost VDD strap
+(x = 279.56 um). The drop of run 18, with its own cells and all 130 VDD feed
+points, was not analysed. The specification's limit of 2.5% a rail covers the
+whole path from the chip's supply to the cells, and the drops of the two
+levels add. With the figure of run 12, the chip's grid down to the feed points
+has 0.33% (about 2.3 mV) left.
+
+5.3 Power figures
+-----------------
+
+The power of the three workloads of the specification is given in the
+following table for run 18, as standard-cell power at the typical corner with
+the activity of the bench runs on the routed netlist. The idle run has three
+links listening to noise, the one-link run covers the first search of link 0,
+and the full-load run has three lanes searching. The twelve SRAMs draw about
+53.2 mW in every workload (run 15) and are left out of the ratios.
+
+==========  ==============  ==================  =====
+Workload    Standard cells  Share of full load  Limit
+==========  ==============  ==================  =====
+Idle        9.12 mW         15.5%               18%
+One link    25.94 mW        44.1%               48%
+Full load   58.84 mW        100%
+==========  ==============  ==================  =====
+
+Both ratios are met (``make power-ratios`` on run 18). On the routed block of
+run 15, before the front-end gates of the RTL, idle came to 30.1% and one link
+to 53.2% of full load, because the clock tree above the leaf gates kept
+running in idle. ``make power`` also reports each workload at the slow corner
+and by clock group and unit. At the slow corner (SS, 0.63 V, 100 C) idle is
+9.73 mW, one link 23.36 mW and full load 49.95 mW, which is 19.5% and 46.8%,
+because leakage weighs more in the small idle figure there.
+
+6. Test
+=======
+
+The block has full scan with 44 chains, stitched by location after the first
+placement. No chain crosses a clock domain. The chains are given in the
+following table, from the stitch table of run 18.
+
+=========  ==========  ==========  =======================================
+Chains     Clock       Flops each  Ports
+=========  ==========  ==========  =======================================
+0 to 42    clk_core    445 or 446  ``scan_in[42:0]``, ``scan_out[42:0]``
+43         clk_fabric  94          ``scan_in[43]``, ``scan_out[43]``
+=========  ==========  ==========  =======================================
+
+The chains hold 19,261 flops. Shift runs with ``scan_en`` and ``test_mode``
+at 1 and the 100 MHz tester clock on both clock ports. Every clock gate takes
+``scan_en`` on its test input, so shift clocks every flop. The reset
+synchronizers are left off the chains and are bypassed by ``test_mode``, so
+the tester controls both resets through their ports.
+
+Some flops are stitched through their inverted output, and 11 of the 44
+chains deliver their data inverted at ``scan_out``. The order and polarity of
+every flop are in the stitch table that the flow writes
+(``build/lovage_agc/scan_stitch/scan_chains.tsv``), which the chip's pattern
+generation needs. The shift through all 44 chains was simulated on the routed
+netlist of run 18, and every chain shifted intact.
+
+7. Open items and estimates
+===========================
+
+The block is not signed off. ``signoff/pending`` lists the routed insertion
+delay of 400.1 ps against the specification's 380 ps (run 18, section 3.2),
+and the release goes on from the routed database of run 18 with it.
+
+A whole sign-off run with ``--record`` was made on the block of run 18. Its
+verdict and report excerpts are in the run's record in runs/, and a check
+that it had not finished when these notes were written is named there.
+
+The following were not checked for the chip.
+
+- DRC, LVS and timing with the block placed in a chip.
+- The coupling of chip wires over the block to its M7 wires.
+- The clock arrival in the shift mode, and capture cycles with
+  ``test_mode`` at 1, which no sign-off mode times.
+- Dynamic IR drop. Only the static drop was analysed, and only on the block
+  of run 12.
+- Pattern generation and fault coverage of the scan chains.
+- The views of run 18 in a top. No top has read them, and their timing models
+  were not compared with the block's own timing.
+
+The following figures rest on the typical-only view of the SRAM or on
+assumed inputs and are estimates.
+
+- Every timing path through an SRAM, and so the setup and hold figures of the
+  block, since the view is derated by 10% at both corners.
+- The SRAM clock pin arrivals of section 3.2, whose loads come from that view.
+- The SRAM power of 53.2 mW and every power figure of section 5.3, which use
+  typical Liberty.
+- The IR drop of section 5.2, which rests on 2.0 mW for each active SRAM and
+  on the assumed chip grid.

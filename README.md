@@ -13,59 +13,65 @@ on a 400 MHz fabric clock.
 
 ![Routed lovage_agc](doc/images/routed.png)
 
-The design is not signed off. RTL is frozen at commit `590240a` and the
-outline at commit `a0c5167`: a core of 278.21 x 198.72 um in a die of
-282.53 x 203.04 um (57,364 um2). The last whole sign-off run (run 12, on the
-block built from `a0c5167`) passed 25 checks and failed slack, electrical,
-DRC and record. The ECO stage of run 14 (commit `c5faf89`) closed the slew and
-removal misses; a setup miss of a few picoseconds on port paths remains, as
-listed in signoff/pending. The figures below come from runs 12 and 14
-(runs/), from the flow's own reports, the project's checks and the sign-off
-command, as each row names. Timing figures rest on the typical-only SRAM view
-derated by 10% and are estimates.
+The design is not signed off. The routed core insertion delay of run 18 is
+400.1 ps against the 380 ps limit, and no whole sign-off run on this block has
+given its verdict yet. Everything else that the project's own checks measure
+is met on run 18's routed block, the power ratios included (idle 15.5% and
+one link 44.1% of full load).
+
+RTL was frozen at commit `590240a` and changed after freeze for the port
+paths and the clock gating (runs 16 and 18). The outline is the frozen one: a
+core of 278.21 x 198.72 um in a die of 282.53 x 203.04 um (57,364 um2). The
+figures below come from run 18, the block that `make gds THREADS=8` builds
+from commit `504b1dd`, and name the check that made each. Timing figures rest
+on the typical-only SRAM view derated by 10% and are estimates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| clk_core setup, slow corner | 0.625 ns | -6.3 ps at sign-off on 10 port-input endpoints; +5.0 ps by the flow | runs 14, sign-off slack |
-| Hold and removal, all corners | 0 ps | met at sign-off; +12.0 ps by the flow | runs 14, sign-off slack |
-| Router violations, global-route overflow | 0 | 0, 0 | runs 14, check_route |
-| Max slew and capacitance | Liberty limits | met | runs 14, sign-off electrical |
-| Core insertion delay | at most 380 ps | 363.1 ps routed | runs 14, flow clock report |
-| Core clock skew | at most 60 ps | 38.2 ps routed | runs 14, flow clock report |
-| Search cycles, last sample to record | 5,400 | 4,402 | bench workload |
+| clk_core setup, slow corner | 0.625 ns | +15.3 ps by the flow | run 18, check_route |
+| Hold, both modes, all corners | 0 ps | +10.7 ps by the flow (both modes) | run 18, check_route |
+| Router violations, global-route overflow | 0 | 0, 0 | run 18, check_route |
+| DRC | no error | 0 markers on run 17's block; run 18 in the recorded run | run 17, sign-off drc |
+| Core insertion delay | at most 380 ps | 400.1 ps routed, missed | run 18, check_clock |
+| Core clock skew | at most 60 ps | 42.3 ps routed | run 18, check_clock |
+| Search cycles, last sample to record | 5,400 | 4,402 | run 18, bench workload |
 | Gain code after triggering sample | 12 cycles | 8 cycles, asserted in every run | bench |
-| Engines per lane | 16 to 64 | 16 | runs 01 |
-| Placed instances | about 80,000 | 129,412 standard cells routed (taps and fill excluded) | runs 12, slvt-share |
-| Utilization, 1.4:1 core | 62% | 61.8% placed | runs 12, check_floorplan |
-| SLVT share of cells | at most 32% | 13.65% routed | runs 12, slvt-share |
-| Flops behind clock gates | at least 92% | 93.4% routed | runs 12, gated-share |
-| Engine and derotator input toggles, idle | 0 | 0 | runs 12, idle-toggles |
-| Scan chains | at most 500 flops | 44 chains, at most 441, all shift intact on the routed netlist | runs 12, scan-shift |
-| Idle power / full load (standard cells) | at most 18% | 30.1%, missed | runs 12, power-ratios |
-| One link / full load (standard cells) | at most 48% | 53.2%, missed | runs 12, power-ratios |
-| Mutants caught (general, control) | 85%, 70% | 28 of 30, 20 of 20 | runs 12, sign-off mutants |
-| Line and branch coverage | 90% | passed | runs 12, sign-off coverage |
-| Static IR drop | 2.5% per rail | 2.17% (15.2 mV), feed points at an assumed chip grid | runs 12, sign-off ir |
+| Engines per lane | 16 to 64 | 16 | run 01 |
+| Placed instances | about 80,000 | 142,893 standard cells routed (taps and fill excluded) | run 18, slvt-share |
+| Utilization, 1.4:1 core | 62% | 61.8% placed at freeze; die area goal met | run 12, sign-off goals |
+| SLVT share of cells | at most 32% | 11.76% routed | run 18, slvt-share |
+| Flops behind clock gates | at least 92% | 99.85% routed | run 18, gated-share |
+| Engine and derotator input toggles, idle | 0 | 0 | run 18, idle-toggles |
+| Scan chains | at most 500 flops | 44 chains, at most 446, all shift intact on the routed netlist | run 18, scan-shift |
+| Idle power / full load (standard cells) | at most 18% | 15.5% (9.12 of 58.84 mW) | run 18, power-ratios |
+| One link / full load (standard cells) | at most 48% | 44.1% (25.94 of 58.84 mW) | run 18, power-ratios |
+| Mutants caught (general, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off mutants on the RTL of commit 4337f30 (runs/18, section 4) |
+| Line and branch coverage | 90% | passed | run 18, sign-off coverage (recorded run) |
+| Static IR drop | 2.5% per rail | 2.17%, feed points at an assumed chip grid | run 12, sign-off ir |
 
 ## Status
 
-Closed: the specification (doc/), the RTL at full size and its freeze, the
-reference model and the self-checking testbench (twelve runs), placement,
-scan stitching and the scan shift of every chain on the routed netlist, the
-clock tree within its insertion and skew limits, routing with no overflow and
-no router violation, the routed ECO, GDS and the hand-off views (GDS, LEF,
-Liberty at the slow and fast corners, netlist, SPEF, SDC), the equivalence
-proof of the routed netlist against the RTL, and the own checks for reset,
-scan shift, idle toggles, cell shares, clock and floorplan. CI builds the
-block at full size through detailed routing.
+Closed: the specification (doc/), the RTL and its reference model, the
+self-checking testbench (twelve runs), placement, scan stitching and the scan
+shift of every chain on the routed netlist, routing with no overflow and no
+router violation, the routed ECO, GDS and the hand-off views (GDS, LEF,
+Liberty at the slow, typical and fast corners, netlists, SPEF, SDC by mode),
+the equivalence proof of the routed netlist against the RTL, one SDC per mode
+read alike by the flow and sign-off, and the own checks for reset, scan shift,
+idle toggles, cell shares, floorplan and routing, each with a fault in the
+sign-off configuration that shows it failing. CI builds the block at full
+size through detailed routing.
 
-Open: a setup miss of up to 6.3 ps at sign-off on port-input paths that the
-flow reads as met, one DRC marker (V0.M1.AUX.3) in runs 12 and 14, a whole sign-off run with `--record` on the final database,
-the power ratios, which miss because the clock tree above the leaf
-gates keeps running in idle (runs 11 and 12, signoff/pending), and the placed
-instance count, which is above the plan's 80,000 even at the lowest engine
-count. Two mutants of the general draw survive; neither can change an output
-that the specification defines (runs 12).
+Open: the routed insertion delay (400.1 ps, limit 380 ps), missed in three
+variants of the gate placement (runs/18, signoff/pending); the verdict of the
+whole `signoff run --record` on run 18's block, which was running when these
+figures were committed and had passed lock, size, design, structure,
+placement, LVS, equivalence, crossings, grid, bench and coverage; the
+`--release` run, not made; the static IR drop, last analysed on run 12's
+block; the placed instance count, above the plan's 80,000 at the lowest engine
+count; and the transition of `scan_en` itself, which neither mode times. Two
+mutants of the general draw survive; neither can change a port or a register
+of the interface (runs/18, section 4).
 
 ## Use
 
@@ -81,9 +87,12 @@ lock, design, bench, coverage and mutant checks. `make signoff` rebuilds the
 block, writes the views and runs the whole sign-off command and every own
 check. Other targets are `synth`, `floorplan`, `pdn`, `place`, `cts`,
 `route`, `eco`, `gds`, `views`, `picture`, `picture-routed`,
-`power-sources` and the own checks `check_floorplan`, `check_route`,
-`check_clock`, `reset-xcheck`, `scan-shift`, `idle-toggles`, `gated-share`,
-`slvt-share` and `power-ratios`.
+`power-sources`, `power` (idle, one-link and full-load power at the typical
+and slow corners, by clock group and unit) and the own checks
+`check_floorplan`, `check_route`, `check_clock`, `reset-xcheck`,
+`scan-shift`, `idle-toggles`, `gated-share`, `slvt-share` and
+`power-ratios`. `make views` writes the hand-off views into
+`build/lovage_agc/views/`.
 `build/` holds every result and can be a link to a cache folder.
 
 The project needs the installed sign-off command `signoff`, the ASAP7 platform
@@ -104,5 +113,5 @@ steps each one runs are described in tools/README.rst.
 | scripts/ | Own checks and generators |
 | tools/ | Tool scripts, command lines and notes |
 | signoff/ | Sign-off configuration and locked limits |
-| doc/ | Plan, interface specification, design review |
+| doc/ | Plan, interface specification, design review, integration notes, release note |
 | runs/ | Runs table and run records |
