@@ -123,7 +123,7 @@ check_floorplan: $(PLACE_DETAIL_DONE)
 # Constraints and taps of the placed design in every mode and corner. It fails
 # on an unconstrained endpoint or a constraint that matches nothing.
 early: $(PLACE_DETAIL_DONE)
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out build/signoff/$(DESIGN).early
 
 # The netlist of the routed database against the RTL
 EQUIVALENCE_NETLIST := $(BUILD_DIR)/finish/$(DESIGN).v

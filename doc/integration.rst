@@ -333,14 +333,13 @@ feed points for VDD (26 straps at five heights) and 104 for VSS (26 straps at
 four heights). The chip grid must provide M8 straps and M7 to M8 vias at least
 at these crossings, or the analysis does not hold.
 
-The block's worst static drop is 2.17% (15.2 mV), from run 12, with 2.0 mW for
-each active SRAM. That analysis ran on the block of run 12 with 125 feed points
-for VDD, since its list had none on the easternmost VDD strap
-(x = 279.56 um). The drop of run 18, with its own cells and all 130 VDD feed
-points, was not analysed. The specification's limit of 2.5% a rail covers the
-whole path from the chip's supply to the cells, and the drops of the two
-levels add. With the figure of run 12, the chip's grid down to the feed points
-has 0.33% (about 2.3 mV) left.
+The block's worst static drop on run 18 is 3.64% (25.4 mV) on VSS, at an
+H-tree buffer at (90.13, 152.28) um, with 2.0 mW for each active SRAM and all
+130 VDD and 104 VSS feed points. It misses the specification's 2.5% a rail,
+which covers the whole path from the chip's supply to the cells, so the block
+leaves the chip's grid nothing. The miss sits where the gates of the RTL and
+their delay buffers stand together beside a tap buffer, and run 12's block,
+without those clusters, had 2.17%.
 
 5.3 Power figures
 -----------------
@@ -412,8 +411,7 @@ The following were not checked for the chip.
 - The coupling of chip wires over the block to its M7 wires.
 - The clock arrival in the shift mode, and capture cycles with
   ``test_mode`` at 1, which no sign-off mode times.
-- Dynamic IR drop. Only the static drop was analysed, and only on the block
-  of run 12.
+- Dynamic IR drop. Only the static drop was analysed.
 - Pattern generation and fault coverage of the scan chains.
 - The views of run 18 in a top. No top has read them, and their timing models
   were not compared with the block's own timing.

@@ -60,13 +60,16 @@ Notes, the runs table and its records, and the notes on the tools.
 2. Known limitations
 ====================
 
-The design is not signed off. ``signoff/pending`` lists the following miss.
+The design is not signed off. ``signoff/pending`` lists the following misses.
 
 - The routed core insertion delay is 400.1 ps against the specification's
   380 ps (run 18). With every gate of the RTL at its tap the clock tree stage
   gave 339.8 ps, and with each link's pins grouped the routed block gave
   385.6 ps (run 18, variants a and c). The gates hang unbuffered on the tap
   nets, and routing adds 20 to 35 ps.
+- Sign-off's static VSS drop is 3.64% (25.4 mV) against 2.5%, at an H-tree
+  buffer where the gates of the RTL and their delay buffers stand together
+  (run 18). Run 12's block had 2.17%.
 
 The power ratios are met on run 18's routed block: idle 15.5% and one link
 44.1% of full-load standard-cell power at the typical corner (limits 18% and
@@ -76,9 +79,6 @@ The following further limitations hold.
 
 - The whole sign-off run with ``--record`` on the block of run 18 and its
   verdict are in the run's record. The ``--release`` run was not made.
-- The static IR drop of 2.17% (15.2 mV) is from run 12, with 125 VDD feed
-  points. The block of run 18 with its 130 VDD and 104 VSS feed points was not
-  analysed.
 - The placed instance count is above the plan's 80,000 even at the lowest
   engine count.
 - Two mutants of the general draw survive (runs 12 and 18). Neither can

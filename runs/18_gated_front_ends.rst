@@ -173,8 +173,8 @@ derotator inputs).
 =====================
 
 ``signoff run signoff/lovage_agc.toml -j 4 --record`` was started on this
-database at commit 504b1dd. When this record was first committed it had
-passed the following checks, and the DRC windows were still running:
+database at commit 504b1dd. When this record was committed it had
+printed the following lines:
 
 .. code-block:: text
 
@@ -189,3 +189,35 @@ passed the following checks, and the DRC windows were still running:
    PASS  grid         7 of 7 items passed, 4007 s
    PASS  bench        16 of 16 items passed, 4175 s
    PASS  coverage     3 of 3 items passed, 4473 s
+   PASS  macros       7 of 7 items passed, 5401 s
+   PASS  power        4 of 4 items passed, 5419 s
+   PASS  rtl          7 of 7 items passed, 5625 s
+   FAIL  ir           1 of 2 items passed, 5894 s
+           fail drop/VSS: 3.6351 % (at most 2.5), 25.4 mV at clock_htree_buffer_2_1 (90.126, 152.28)
+   PASS  electrical   13 of 13 items passed, 5965 s
+   PASS  parasitics   3 of 3 items passed, 5970 s
+   PASS  slack        45 of 45 items passed, 5977 s
+   PASS  corners      11 of 11 items passed, 5979 s
+
+Sign-off's worst slacks, read from its timing reports, are given in the
+following table, in ps.
+
+======  ======  =======  ======
+Mode    Corner  Setup    Hold
+======  ======  =======  ======
+func    SS      +7.9     +26.9
+func    FF      +146.0   +10.5
+shift   SS      +333.0   +26.9
+shift   FF      +490.9   +10.5
+======  ======  =======  ======
+
+Setup and hold are met in both modes at every corner, with 7.9 ps of setup
+left at SS, 7.4 ps below the flow's figure. The static VSS drop failed:
+3.64% (25.4 mV) at an H-tree buffer, where run 12 had 2.17% over the whole
+block. The gates of the RTL and the delay buffers behind them now stand
+together beside each tap buffer, so the clock current of a whole tap region
+enters the grid at one spot. Spreading them along their tap net, or a denser
+lower grid there, is the next step. The miss is listed in signoff/pending.
+The DRC windows, gatesim, mutants, faults, routing, clocks, constrained,
+exceptions, goals and record had not finished when this was committed, so
+the run has no verdict here and runs/signoff.csv has no row.

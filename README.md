@@ -13,9 +13,11 @@ on a 400 MHz fabric clock.
 
 ![Routed lovage_agc](doc/images/routed.png)
 
-The design is not signed off. The routed core insertion delay of run 18 is
-400.1 ps against the 380 ps limit, and no whole sign-off run on this block has
-given its verdict yet. Everything else that the project's own checks measure
+The design is not signed off. On run 18 the routed core insertion delay is
+400.1 ps against the 380 ps limit, sign-off's static VSS drop is 3.64%
+against 2.5%, and the whole recorded sign-off run had no verdict yet when
+these figures were committed (slack, electrical, LVS, equivalence, crossings,
+bench and coverage had passed in it). Everything else that the project's own checks measure
 is met on run 18's routed block, the power ratios included (idle 15.5% and
 one link 44.1% of full load).
 
@@ -28,8 +30,8 @@ on the typical-only SRAM view derated by 10% and are estimates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| clk_core setup, slow corner | 0.625 ns | +15.3 ps by the flow | run 18, check_route |
-| Hold, both modes, all corners | 0 ps | +10.7 ps by the flow (both modes) | run 18, check_route |
+| clk_core setup, slow corner | 0.625 ns | +7.9 ps at sign-off; +15.3 ps by the flow | run 18, sign-off slack |
+| Hold, both modes, all corners | 0 ps | +10.5 ps at sign-off; +10.7 ps by the flow | run 18, sign-off slack |
 | Router violations, global-route overflow | 0 | 0, 0 | run 18, check_route |
 | DRC | no error | 0 markers on run 17's block; run 18 in the recorded run | run 17, sign-off drc |
 | Core insertion delay | at most 380 ps | 400.1 ps routed, missed | run 18, check_clock |
@@ -47,7 +49,7 @@ on the typical-only SRAM view derated by 10% and are estimates.
 | One link / full load (standard cells) | at most 48% | 44.1% (25.94 of 58.84 mW) | run 18, power-ratios |
 | Mutants caught (general, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off mutants on the RTL of commit 4337f30 (runs/18, section 4) |
 | Line and branch coverage | 90% | passed | run 18, sign-off coverage (recorded run) |
-| Static IR drop | 2.5% per rail | 2.17%, feed points at an assumed chip grid | run 12, sign-off ir |
+| Static IR drop | 2.5% per rail | VSS 3.64% (25.4 mV) at an H-tree buffer, missed; feed points at an assumed chip grid | run 18, sign-off ir |
 
 ## Status
 
@@ -63,12 +65,12 @@ sign-off configuration that shows it failing. CI builds the block at full
 size through detailed routing.
 
 Open: the routed insertion delay (400.1 ps, limit 380 ps), missed in three
-variants of the gate placement (runs/18, signoff/pending); the verdict of the
-whole `signoff run --record` on run 18's block, which was running when these
-figures were committed and had passed lock, size, design, structure,
-placement, LVS, equivalence, crossings, grid, bench and coverage; the
-`--release` run, not made; the static IR drop, last analysed on run 12's
-block; the placed instance count, above the plan's 80,000 at the lowest engine
+variants of the gate placement (runs/18, signoff/pending); the static VSS
+drop of 3.64%, where the gates of the RTL cluster beside the tap buffers; the
+verdict of the whole `signoff run --record` on run 18's block, whose DRC
+windows, gatesim, mutants and faults were still running when these figures
+were committed, so runs/signoff.csv has no row; the `--release` run, not
+made; the placed instance count, above the plan's 80,000 at the lowest engine
 count; and the transition of `scan_en` itself, which neither mode times. Two
 mutants of the general draw survive; neither can change a port or a register
 of the interface (runs/18, section 4).
