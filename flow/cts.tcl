@@ -40,7 +40,63 @@ proc legal_point {x y} {
             set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
         }
     }
-    list $x $y
+    list [supply_column $x $y] $y
+}
+
+# A tree buffer draws the largest current of its row, and the rails carry it
+# along the row to the nearest M5 strap of each supply. A row beside a macro
+# starts up to 5 um from its first strap, and the tap buffers of run 18 stood
+# at that end (1.5 um from the halo): static VSS drop 3.64% there. So a tree
+# point moves to the nearest point midway between a VDD and a VSS strap of the
+# core grid, both of which reach its row. Where two macros abut, the push off
+# one macro can land on the other, and the nearest column then lies beyond
+# both.
+proc supply_columns {} {
+    if {[info exists ::supply_columns]} { return $::supply_columns }
+    set stripes {}
+    foreach name {VDD VSS} {
+        foreach swire [[$::block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+                set over_macro 0
+                foreach macro $::macros {
+                    set mbox [$macro getBBox]
+                    if {[$box xMax] > [$mbox xMin] && [$box xMin] < [$mbox xMax]
+                        && [$box yMax] > [$mbox yMin] && [$box yMin] < [$mbox yMax]} { set over_macro 1 }
+                }
+                if {$over_macro} continue
+                lappend stripes [list $x [expr {[$box yMin] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}] $name]
+            }
+        }
+    }
+    set stripes [lsort -real -index 0 $stripes]
+    set ::supply_columns {}
+    foreach a $stripes {
+        foreach b $stripes {
+            lassign $a xa ya0 ya1 na
+            lassign $b xb yb0 yb1 nb
+            if {$na ne "VDD" || $nb ne "VSS" || abs($xb - $xa) > $::m5_pitch / 2.0 + 0.01} continue
+            lappend ::supply_columns [list [expr {($xa + $xb) / 2.0}] [expr {max($ya0, $yb0)}] [expr {min($ya1, $yb1)}]]
+        }
+    }
+    if {![llength $::supply_columns]} { error "no pair of VDD and VSS straps on M5" }
+    return $::supply_columns
+}
+
+proc supply_column {x y} {
+    set best   $x
+    set moved  1e9
+    foreach column [supply_columns] {
+        lassign $column cx cy0 cy1
+        if {$y < $cy0 || $y > $cy1} continue
+        if {abs($cx - $x) < $moved} {
+            set moved [expr {abs($cx - $x)}]
+            set best  $cx
+        }
+    }
+    if {$moved == 1e9} { error [format "no supply column at y %.2f" $y] }
+    return $best
 }
 
 proc place_buffer {name master x y} {
