@@ -47,8 +47,10 @@ proc cell_states {} {
 }
 
 remove_fillers
-set before [cell_states]
 global_route -start_incremental
+source flow/clock_trim.tcl
+clock_trim
+set before [cell_states]
 # Sign-off extracts the layout with its own tool, and single port paths read
 # up to 10 ps apart from the flow's, so setup repair aims 25 ps past zero.
 set eco_setup_margin 25.0
@@ -108,6 +110,12 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
     }
+}
+
+# Nets that took over the loads of a trimmed delay buffer
+foreach name $::trimmed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set changed_nets $name $net }
 }
 
 # Nets that the router left with a violation are routed again too.
