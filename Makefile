@@ -243,6 +243,7 @@ include scripts/power.mk
 # ---------------------------------------------------------------------------
 # The block is rebuilt to GDS, then the sign-off command and the own checks
 # run. Every check runs even after a failure, and any failure fails the target.
+# The sign-off run writes its figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS   := check_floorplan check_route check_clock reset-xcheck scan-shift idle-toggles \
                 gated-share slvt-share power-ratios
@@ -250,7 +251,7 @@ OWN_CHECKS   := check_floorplan check_route check_clock reset-xcheck scan-shift 
 signoff:
 	$(MAKE) gds views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) --record || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
