@@ -77,14 +77,19 @@ proc trim_remove_buffer {inst} {
     foreach iterm [$out_net getITerms] {
         if {[$iterm getInst] ne $inst} { lappend loads $iterm }
     }
-    # The trunk and tap nets are kept from the repair by their dont-touch
-    # flag, which holds for this edit too. It is lifted for the edit alone.
+    # The trunk and tap nets and the tree buffers are kept from the repair by
+    # their dont-touch flag, which holds for this edit too. It is lifted for
+    # the edit alone.
     set kept [$in_net isDoNotTouch]
     $in_net setDoNotTouch 0
     $out_net setDoNotTouch 0
     foreach iterm $loads {
+        set load [$iterm getInst]
+        set load_kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
         $iterm disconnect
         $iterm connect $in_net
+        $load setDoNotTouch $load_kept
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out_net
