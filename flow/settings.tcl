@@ -67,8 +67,12 @@ set clock_layers       M4-M7
 # ---------------------------------------------------------------------------
 set rail_width         0.018
 set rail_pitch         0.54
+# The M5 straps carry each row's rail current up through one via stack a
+# crossing. At 5.4 um the clock buffers at a tap drew 0.19 mW through the two
+# nearest stacks, for a static VSS drop of 2.73% (run 19); at 2.7 um each
+# strap column serves half the rail length.
 set m5_width           0.12
-set m5_pitch           5.4
+set m5_pitch           2.7
 set m5_offset          0.3
 set m6_width           0.288
 set m6_pitch           5.4
