@@ -231,6 +231,18 @@ check_clock: $(ECO_DONE)
 	CLOCK_REPORT_DB=$(BUILD_DIR)/eco/$(DESIGN).odb CLOCK_REPORT_FILE=$(BUILD_DIR)/eco/clock_check.rpt \
 	    $(call layout_command,scripts/clock_report.tcl)
 
+# Clock arrival at the sinks at the slow and fast corners, one corner a session,
+# for the integration notes
+.PHONY: clock-arrivals
+clock-arrivals: $(FINISH_DONE)
+	mkdir -p build/checks
+	for corner in slow fast; do \
+	    ARRIVAL_CORNER=$$corner ARRIVAL_FILE=build/checks/clock_arrivals_$$corner.txt \
+	        $(call layout_command,scripts/clock_arrivals.tcl) > build/checks/clock_arrivals_$$corner.log 2>&1 \
+	        || { tail -20 build/checks/clock_arrivals_$$corner.log; exit 1; }; \
+	done
+	cat build/checks/clock_arrivals_slow.txt build/checks/clock_arrivals_fast.txt
+
 # ---------------------------------------------------------------------------
 # Own checks
 # ---------------------------------------------------------------------------
