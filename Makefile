@@ -232,12 +232,15 @@ check_clock: $(ECO_DONE)
 	    $(call layout_command,scripts/clock_report.tcl)
 
 # Clock arrival at the sinks at the slow and fast corners, one corner a session,
-# for the integration notes
+# for the integration notes, with the reference registers of the functional
+# SDC view
 .PHONY: clock-arrivals
-clock-arrivals: $(FINISH_DONE)
+clock-arrivals: $(VIEWS_DONE)
 	mkdir -p build/checks
+	pins="$$(grep -o 'reference_pin \[get_pins {[^}]*}' $(VIEWS_DIR)/$(DESIGN)_func.sdc | sed 's/.*{//; s/}$$//' | sort -u | tr '\n' ' ')"; \
+	test -n "$$pins" || { echo "clock-arrivals: no reference pin in $(VIEWS_DIR)/$(DESIGN)_func.sdc"; exit 1; }; \
 	for corner in slow fast; do \
-	    ARRIVAL_CORNER=$$corner ARRIVAL_FILE=build/checks/clock_arrivals_$$corner.txt \
+	    ARRIVAL_CORNER=$$corner ARRIVAL_FILE=build/checks/clock_arrivals_$$corner.txt ARRIVAL_PINS="$$pins" \
 	        $(call layout_command,scripts/clock_arrivals.tcl) > build/checks/clock_arrivals_$$corner.log 2>&1 \
 	        || { tail -20 build/checks/clock_arrivals_$$corner.log; exit 1; }; \
 	done

@@ -9,6 +9,7 @@
 # the corner's own Liberty is read, as for the timing views.
 #
 #   ARRIVAL_CORNER=slow|fast ARRIVAL_FILE=OUT  with BUILD_DIR as for the flow
+#   ARRIVAL_PINS="PIN ..."  adds the arrival at each named clock pin
 #
 # The exit code is 1 on any error, a clock without sinks included.
 
@@ -52,6 +53,17 @@ if {[catch {
             lappend rows [format "%-22s %-5s %6d  mean %6.1f ps  earliest %6.1f ps  latest %6.1f ps" \
                 $name $corner [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
                 [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        }
+    }
+    # Named sinks, such as the reference registers of the views' constraints
+    if {[info exists ::env(ARRIVAL_PINS)]} {
+        foreach pin $::env(ARRIVAL_PINS) {
+            foreach clock {clk_core clk_fabric} {
+                set latencies [clock_sink_latencies $clock $corner]
+                if {[dict exists $latencies $pin]} {
+                    lappend rows [format "%-60s %-5s %6.1f ps" $pin $corner [lindex [dict get $latencies $pin] 1]]
+                }
+            }
         }
     }
     set out [open $::env(ARRIVAL_FILE) w]
