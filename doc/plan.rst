@@ -380,7 +380,7 @@ cases in which the base is already old.
 4.4 Cell count as built
 -----------------------
 
-The standard cells of the routed netlist of run 18 are counted by unit in the
+The standard cells of the routed netlist of run 19 are counted by unit in the
 following table, against the first size estimate of each unit at E = 16.
 ``scripts/cell_count_by_unit.py`` generates the table from the routed netlist
 and its DEF. A cell takes the unit of its instance name. A cell that synthesis
@@ -388,40 +388,40 @@ or layout named on its own takes the unit of the nearest registers that it
 drives, or else of the nearest that drive it. Clock-tree and scan-enable cells
 are counted apart, and hold buffers are counted in their units and shown
 again in the last column. The ratio is the mean of the three links over the
-estimate. The sample port holds the input registers beside the west pins,
-which the capture estimate included, so it has no estimate of its own.
+estimate. The sample port holds the input registers of the sample pins, which
+the capture estimate included, so it has no estimate of its own.
 
 =======================  ========  ======  ======  ======  =======  =====  ============
 Unit                     Estimate  Link 0  Link 1  Link 2  Total    Ratio  Hold buffers
 =======================  ========  ======  ======  ======  =======  =====  ============
-sample_port                        840     1,004   753     2,597           1,312
-link_capture             1,500     6,212   6,072   6,318   18,602   4.13   8,077
-link_detector            2,000     10,642  10,977  10,441  32,060   5.34   2,152
-link_agc                 1,400     2,877   2,830   2,901   8,608    2.05   739
-cfo_estimator            1,000     1,560   1,599   1,541   4,700    1.57   222
-search_lane              2,120     6,098   5,893   5,960   17,951   2.82   2,356
-corr_engine (x16)        4,320     6,051   6,101   6,157   18,309   1.41   745
-derotator                3,000     4,798   4,769   4,859   14,426   1.60   704
-peak_select              2,500     6,622   6,407   6,453   19,482   2.60   1,521
+sample_port                        810     1,068   774     2,652           1,374
+link_capture             1,500     6,310   6,272   6,373   18,955   4.21   8,379
+link_detector            2,000     10,590  10,955  10,434  31,979   5.33   2,065
+link_agc                 1,400     2,874   2,882   2,870   8,626    2.05   739
+cfo_estimator            1,000     1,541   1,580   1,531   4,652    1.55   207
+search_lane              2,120     5,982   5,679   5,880   17,541   2.76   1,938
+corr_engine (x16)        4,320     6,046   6,071   6,176   18,293   1.41   719
+derotator                3,000     4,834   4,743   4,901   14,478   1.61   770
+peak_select              2,500     6,559   6,429   6,432   19,420   2.59   1,451
 
-Front end                5,900     22,131  22,482  21,954  66,567   3.76   12,502
-Search lane              11,940    23,569  23,170  23,429  70,168   1.96   5,326
-Link                     17,840    45,700  45,652  45,383  136,735  2.55   17,828
+Front end                5,900     22,125  22,757  21,982  66,864   3.78   12,764
+Search lane              11,940    23,421  22,922  23,389  69,732   1.95   4,878
+Link                     17,840    45,546  45,679  45,371  136,596  2.55   17,642
 
-reg_bus                  3,000                             2,829    0.94   352
-Resets (top level)                                         47              12
-Clock tree                                                 2,657           0
-Scan enable and outputs                                    625             0
+reg_bus                  3,000                             2,766    0.92   285
+Resets (top level)                                         43              10
+Clock tree                                                 2,485           0
+Scan enable and outputs                                    630             0
 Unattributed                                               0               0
 
-Standard cells           56,520                            142,893  2.53   18,192
+Standard cells           56,520                            142,520  2.52   17,937
 =======================  ========  ======  ======  ======  =======  =====  ============
 
 Besides these cells, the block holds 12 sample-buffer macros, 8,836 taps and
-end caps and 520,013 fill cells.
+end caps and 520,302 fill cells.
 
 Each link's front end (sample port, capture, detector, AGC and CFO estimator)
-comes to about 22,200 routed cells against the 5,900 of the estimate, and to
+comes to about 22,300 routed cells against the 5,900 of the estimate, and to
 about 16,500 in synthesis (the same script on the synthesized netlist of
 run 18), against about 13,900 in run 15. The difference lies in the registers
 behind the gates of the RTL (section 7.2). In run 15 synthesis inferred 1,058
@@ -440,18 +440,18 @@ samples of each chain in 6-bit partial products so that each step fits one
 1.6 GHz cycle, keeps four 29-bit window powers, and forms the lag-64 products
 and the detection ratio in pipelined multipliers, with 1,234 registers a link.
 The capture unit synthesizes to about 3,150 cells and has 835 registers, 512 of
-them in the four 128-bit word assemblers. Layout then adds about 2,700 hold
-buffers a link to it. Tracing them on the routed netlist puts 6,454 of the
-unit's 8,077 on the paths into the write data and address pins of the sample
-buffers. They answer the hold time of the typical-only SRAM view, derated by
+them in the four 128-bit word assemblers. Layout then adds about 2,800 hold
+buffers a link to it. Tracing them on the routed netlist of run 18 put 6,454
+of the unit's 8,077 on the paths into the write data and address pins of the
+sample buffers. They answer the hold time of the typical-only SRAM view, derated by
 10%, and their number is an estimate. The AGC keeps its 32-entry gain table in
 192 flops a link and comes to about twice its estimate, and the CFO estimator
 to about 1.6 times its own.
 
 The planned size of the block is now the measured one at E = 16. The estimate
 gave about 56,500 synthesized cells at that value. Synthesis gives 114,012
-standard cells and the routed block 142,893, of which 18,192 are hold buffers
-and 2,657 clock-tree cells, besides the twelve macros. E stays at 16, the
+standard cells and the routed block 142,520 (run 19), of which 17,937 are hold
+buffers and 2,485 clock-tree cells, besides the twelve macros. E stays at 16, the
 lowest value of the accepted range.
 
 5. Memories
@@ -550,10 +550,17 @@ The grid's dimensions are given in the following table.
 Layer       Width       Pitch       Direction
 ==========  ==========  ==========  ==========
 M1, M2      0.018 um    0.54 um     rails
-M5          0.12 um     5.4 um      vertical
+M5          0.12 um     2.7 um      vertical
 M6          0.288 um    5.4 um      horizontal
 M7          0.544 um    10.8 um     vertical
 ==========  ==========  ==========  ==========
+
+Each M5 strap takes the current of the rails that cross it through one via
+stack a rail. At a pitch of 5.4 um the buffers at an H-tree tap (a tap
+buffer, the gates of the RTL beside it and their delay buffers, 0.19 mW)
+drew through the two nearest stacks, and the static VSS drop there was 2.73%
+(run 19); at 2.7 um it is 1.73%. A tree buffer stands midway between a VDD
+and a VSS strap (section 7.1).
 
 The chip grid is assumed to run M8 straps of each supply every 43.2 um (four
 M7 pitches), VDD from y = 10.8 um and VSS from y = 32.4 um. The drop is judged
@@ -578,7 +585,10 @@ lie in two quadrants is copied into each, with the same enable. Each SRAM
 clock pin has a buffer of its own on the nearest tap, and the few registers on
 the free clock hang on one register leaf buffer at their tap. Every branch
 below a tap is then balanced to the latest with delay buffers, which stand
-behind the gate on a gated branch, so that they stop with it.
+behind the gate on a gated branch, so that they stop with it. Each tree
+buffer stands midway between a VDD and a VSS strap of M5 that reach its row
+(section 6.4), and the ECO stage trims the delay buffers again on the routed
+wires (section 7.4).
 
 Every register that need not run in idle sits behind a gate of the RTL that is
 closed while its unit has no work. Only the reset synchronizers with their
@@ -731,6 +741,35 @@ and its leaf tree. The gated tree meets the limit by
 0.8 ps at the clock tree stage but misses its budget, because the deepest leaf
 trees (the peak selector's result slot and the lane's hold registers, whose
 registers span the lane) take 170 to 200 ps. Routing added 4 ps in run 14.
+
+Routed, the padded branches came out 10 to 35 ps later than the clock tree
+stage had estimated them, while the branches without delay buffers moved
+little, so the latest padded register set the insertion delay (400.1 ps in
+run 18). A chain of delay buffers and its short wires read slower on the
+extracted parasitics than on the placement estimate. The ECO stage therefore
+measures every branch of a tap on the extracted wires and removes, from the
+upstream end, the delay buffers that a branch has above the latest branch
+without any, less a tolerance of 2 ps (``flow/clock_trim.tcl``). In run 19 it
+removed 184 of the 903 delay buffers. The arrival by level as built is given
+in the following table, at the slow corner and halfway between the early and
+late arrival, for the routed block of run 19.
+
+======================================  ==============
+Level                                   Run 19, routed
+======================================  ==============
+Trunk, three buffers                    90 ps
+H-tree, two levels to the taps          80 ps
+Tap net to the latest unpadded branch   12 ps
+Latest unpadded branch below the tap    191 ps
+Latest register                         372 ps
+Latest sink (an SRAM clock pin)         375 ps
+Limit                                   380 ps
+======================================  ==============
+
+The latest branch without delay buffers is that of the sample-port gates,
+which hang on a leaf buffer of the tap and stand beside their registers, so
+their tree spans the link channels. The mean arrival is 360.0 ps and the skew
+33.9 ps over every ``clk_core`` sink.
 
 Skew is limited to 60 ps over every clk_core sink, SRAM clock pins included.
 This block is one flat level, so the sign-off timing is already flat and no
