@@ -156,8 +156,10 @@ Strobe of the last sample that a search uses   First cycle of ``resL_valid``    
 (sample B + 4E + 254)                          for its record
 =============================================  ================================  ================
 
-Samples and their strobe are registered beside the west pins and reach the
-capture logic one cycle later, which the gain latency includes. The search
+Samples and their strobe are registered at the block's input, in each link's
+sample port, and reach the capture logic one cycle later, which the gain
+latency includes. The input registers stand in the link's channel, beside
+the logic that reads them, and not at the pins. The search
 latency depends on the strobe spacing and on E (Lovage-AGC Plan, section 4.3),
 so only its bound is given.
 
