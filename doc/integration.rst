@@ -16,12 +16,12 @@ access point from a single instance. Its function, ports and registers are
 given in the Lovage-AGC Plan and the Lovage-AGC Interface Specification. This
 document gives what the chip needs to place, clock, power and test it.
 
-The figures below come from run 18 (commit 504b1dd) unless another run is
-named. Its flow figures are setup +15.3 ps and hold +27.3 ps at the slow
-corner, setup +148.9 ps and hold +10.7 ps at the fast corner, shift-mode hold
-+10.7 ps, no router violation, a routed insertion delay of 400.1 ps and a skew
-of 42.3 ps. The block is not signed off, and its insertion delay misses the
-specification's 380 ps (section 7).
+The figures below come from run 19 (the block that ``make gds THREADS=8``
+builds from commit 8854c99) unless another run is named. Its flow figures are
+setup +18.5 ps and hold +27.4 ps at the slow corner, setup +155.8 ps and hold
++10.3 ps at the fast corner, shift-mode hold +10.3 ps, no router violation, a
+routed insertion delay of 374.6 ps and a skew of 33.9 ps. Sign-off's slack is
++18.9 ps setup and +9.0 ps hold. Section 7 says what is still open.
 
 The hand-off views are listed in the following table. ``make views`` writes
 them from the routed ECO database into ``build/lovage_agc/views/`` and then
@@ -48,7 +48,7 @@ Constraints       ``lovage_agc_func.sdc``,      Each mode as sign-off reads it, 
                                                 registers of the port budgets resolved
 ================  ============================  =============================================
 
-In run 18 the abstract check passed with 751 of 751 ports on their edges and
+In run 19 the abstract check passed with 751 of 751 ports on their edges and
 layers, obstructions on M1 to M7 only and 26 M7 straps for each supply. The
 constraint files name the register from which the port budgets count
 (section 3.3), so they need neither the sign-off command's helper that chose
@@ -59,7 +59,7 @@ given with ``-to`` or ``-through``, so the 625 ps bound on the raw resets is
 taken from the constraint file and not from the model. In run 15 the models
 agreed with the block's own timing within 0.03 ps on setup and hold and within
 1.75 ps on clock-to-output without derates, compared at one slew and load
-point. The models of run 18 were not compared.
+point. The models of runs 18 and 19 were not compared.
 
 The sample buffers are abstract views of the kit. They are empty cells in the
 GDS, and their timing comes from a typical-only Liberty view.
@@ -90,7 +90,7 @@ on M5 on the north and south edges, and each pin's exact shape is in the
 abstract. The bits of one port are not in order along the edge, and ports of
 different links interleave, because the pins were placed for the shortest
 wires inside the block. ``scripts/pin_map.py`` generates the table below from
-the routed DEF of run 18.
+the routed DEF of run 19.
 
 The signal pins are given in the following table by edge. From and To are the
 first and last pin of a port in um along its edge, y on the west and east edges
@@ -165,8 +165,8 @@ the outline apply.
 south-east corner, with ``rst_core_n`` beside it. ``clk_fabric`` and
 ``rst_fabric_n`` enter at the same place on the north edge. Inside, three
 trunk buffers with wires of double width and spacing on M6 and M7 carry
-``clk_core`` 209.5 um north and then west to the centre of the register load
-at (167.7, 100.6) um (run 18, clock tree stage). A two-level H-tree feeds four
+``clk_core`` 210.4 um north and then west to the centre of the register load
+at (166.7, 100.6) um (run 19, clock tree stage). A two-level H-tree feeds four
 tap points from there. The clock gates of the RTL hang on the tap nets beside
 the tap buffers, and the leaf trees hang below them.
 
@@ -179,41 +179,40 @@ strong as ``BUFx8_ASAP7_75t_R``, every other input by one as strong as
 
 The mean clock arrival at the registers is the delay that the chip's spine
 must balance against the rest of the chip. It was measured on the ECO
-database of run 18 with the finish SPEF and the functional SDC, one corner a
-session, and is given in the following table. Each sink's arrival is taken
-midway between its early and late arrival under the 5% derates of the
-constraints. The twelve SRAM clock pins are given apart.
+database of run 19 with the finish SPEF and the functional SDC, one corner a
+session (``make clock-arrivals``), and is given in the following table. Each
+sink's arrival is taken midway between its early and late arrival under the
+5% derates of the constraints. The twelve SRAM clock pins are given apart.
 
 ============  ======  ==========  ============  ==================
 Clock         Corner  Sinks       Mean arrival  Earliest, latest
 ============  ======  ==========  ============  ==================
-clk_core      slow    19,170      378.5 ps      357.7, 400.1 ps
-clk_core      fast    19,170      233.7 ps      224.2, 251.6 ps
-clk_fabric    slow    98          102.7 ps      101.0, 103.5 ps
-clk_fabric    fast    98          67.2 ps       64.6, 68.3 ps
-SRAM clocks   slow    12          383.7 ps      379.9, 389.7 ps
-SRAM clocks   fast    12          235.8 ps      233.4, 239.5 ps
+clk_core      slow    19,170      360.0 ps      340.7, 372.1 ps
+clk_core      fast    19,170      223.8 ps      212.5, 251.4 ps
+clk_fabric    slow    98          100.6 ps      98.7, 101.5 ps
+clk_fabric    fast    98          65.8 ps       63.3, 67.0 ps
+SRAM clocks   slow    12          367.6 ps      357.5, 374.6 ps
+SRAM clocks   fast    12          228.9 ps      224.6, 234.7 ps
 ============  ======  ==========  ============  ==================
 
-The spine must deliver ``clk_core`` so that 378.5 ps after the pin at the slow
-corner, and 233.7 ps at the fast one, lines up with the clock of the logic
+The spine must deliver ``clk_core`` so that 360.0 ps after the pin at the slow
+corner, and 223.8 ps at the fast one, lines up with the clock of the logic
 that exchanges data with the block. The port budgets count from the register
 whose arrival is nearest the mean (section 3.3). The constraint files of the
-views name ``gen_link[1].u_lane.u_peak.batch_hypothesis[1][7]`` for
-``clk_core``, at 378.4 ps (slow) and 233.7 ps (fast), and
-``u_reg_bus.state[3]`` for ``clk_fabric``, at 102.9 ps and 67.0 ps. A session
-that reads ``constraints/`` at one corner picks another register within
-0.5 ps of these.
+views name ``gen_link[2].u_detector.power_low[2]`` for ``clk_core``, at
+360.0 ps (slow) and 223.9 ps (fast), and ``u_reg_bus.state[2]`` for
+``clk_fabric``, at 100.7 ps and 65.6 ps.
 
-The latest ``clk_core`` register is the strobe register of link 0's sample
-port (``gen_link[0].u_sample_port.port_valid``) at 400.1 ps, 20.1 ps above the
-specification's insertion limit of 380 ps, so the block misses that limit. The
-skew over all ``clk_core`` sinks is 42.3 ps against 60 ps (run 18, ECO clock
-report, slow corner). The gates of the RTL hang unbuffered on the tap nets,
-and routing adds 20 to 35 ps. With every gate at its tap the clock tree stage
-gave 339.8 ps (run 18, variant a), and with each link's pins grouped the
-routed block gave 385.6 ps (run 18, variant c). The shift mode uses the same
-tree with every gate open, and its arrivals were not measured.
+The latest ``clk_core`` sink is an SRAM clock pin of link 2
+(``gen_link[2].u_capture.gen_chain[3].u_ram.u_macro``) at 374.6 ps, within
+the specification's insertion limit of 380 ps, and the latest register is at
+372.1 ps. The skew over all ``clk_core`` sinks is 33.9 ps against 60 ps (run
+19, ECO clock report, slow corner). The ECO stage trims the delay buffers of
+each branch on the routed wires (Lovage-AGC Plan, section 7.4). The fast
+corner's latest register, 251.4 ps, is a sample-port register, whose branch
+runs on long wires that the fast corner speeds up less than the cells. The
+shift mode uses the same tree with every gate open, and its arrivals were not
+measured.
 
 3.3 Port budgets
 ----------------
@@ -222,7 +221,7 @@ Every port budget counts from the clock arrival at the reference register of
 its clock at the same corner (section 3.2). An input budget is the time after
 that arrival by which the data must be at the pin, and an output budget is the
 time that the chip takes from the pin to its own register. The budgets of each
-mode are given in the following table, from ``constraints/`` of run 18.
+mode are given in the following table, from ``constraints/`` of run 19.
 
 ======================================================  =====  ==========  ========  ========
 Ports                                                   Mode   Clock       Input     Output
@@ -306,10 +305,10 @@ follow their ports directly.
 
 The block's supply pins are its M7 straps, which run the full height of the
 core. They are 0.544 um wide and 10.8 um apart for each net, and VDD and VSS
-alternate 5.4 um apart. Below them the grid has M5 and M6 straps every 5.4 um
-and M1 and M2 rails, with M5 straps every 2.16 um over each SRAM.
-``scripts/pin_map.py --supplies`` generates the table below from the routed
-DEF of run 18.
+alternate 5.4 um apart. Below them the grid has M5 straps every 2.7 um, M6
+straps every 5.4 um and M1 and M2 rails, with M5 straps every 2.16 um over
+each SRAM. ``scripts/pin_map.py --supplies`` generates the table below from
+the routed DEF of run 19.
 
 The supply pins are given in the following table, in um, for a die of 282.528 x
 203.040 um.
@@ -328,18 +327,19 @@ The block's static IR drop is analysed with the chip grid assumed to run
 horizontal M8 straps of each net every 43.2 um, VDD from y = 10.8 um and VSS
 from y = 32.4 um. The supply enters at the crossings of those straps with the
 block's M7 straps of the same net, which ``scripts/power_sources.py`` lists in
-``signoff/lovage_agc.sources.toml``. For the grid of run 18 the file holds 130
+``signoff/lovage_agc.sources.toml``. For the grid of run 19 the file holds 130
 feed points for VDD (26 straps at five heights) and 104 for VSS (26 straps at
 four heights). The chip grid must provide M8 straps and M7 to M8 vias at least
 at these crossings, or the analysis does not hold.
 
-The block's worst static drop on run 18 is 3.64% (25.4 mV) on VSS, at an
-H-tree buffer at (90.13, 152.28) um, with 2.0 mW for each active SRAM and all
-130 VDD and 104 VSS feed points. It misses the specification's 2.5% a rail,
-which covers the whole path from the chip's supply to the cells, so the block
-leaves the chip's grid nothing. The miss sits where the gates of the RTL and
-their delay buffers stand together beside a tap buffer, and run 12's block,
-without those clusters, had 2.17%.
+The block's worst static drop on run 19 is 1.73% (12.1 mV) on VSS and 1.00%
+(7.0 mV) on VDD, with 2.0 mW for each active SRAM and all 130 VDD and 104 VSS
+feed points (sign-off ir). The specification's 2.5% a rail covers the whole
+path from the chip's supply to the cells, so the chip's grid from its bumps
+to these feed points may add at most 0.77% on VSS and 1.50% on VDD. On run 18
+the drop was 3.64% on VSS at an H-tree tap, where the tap buffer, the gates
+beside it and their delay buffers drew through the two nearest via stacks;
+the tree buffers now stand between the straps and the M5 pitch is halved.
 
 5.3 Power figures
 -----------------
@@ -372,7 +372,7 @@ because leakage weighs more in the small idle figure there.
 
 The block has full scan with 44 chains, stitched by location after the first
 placement. No chain crosses a clock domain. The chains are given in the
-following table, from the stitch table of run 18.
+following table, from the stitch table of run 19.
 
 =========  ==========  ==========  =======================================
 Chains     Clock       Flops each  Ports
@@ -392,7 +392,7 @@ chains deliver their data inverted at ``scan_out``. The order and polarity of
 every flop are in the stitch table that the flow writes
 (``build/lovage_agc/scan_stitch/scan_chains.tsv``), which the chip's pattern
 generation needs. The shift through all 44 chains was simulated on the routed
-netlist of run 18, and every chain shifted intact.
+netlist of run 19, and every chain shifted intact.
 
 7. Open items and estimates
 ===========================
@@ -413,7 +413,7 @@ The following were not checked for the chip.
   ``test_mode`` at 1, which no sign-off mode times.
 - Dynamic IR drop. Only the static drop was analysed.
 - Pattern generation and fault coverage of the scan chains.
-- The views of run 18 in a top. No top has read them, and their timing models
+- The views of run 19 in a top. No top has read them, and their timing models
   were not compared with the block's own timing.
 
 The following figures rest on the typical-only view of the SRAM or on
