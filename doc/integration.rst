@@ -345,26 +345,26 @@ the tree buffers now stand between the straps and the M5 pitch is halved.
 -----------------
 
 The power of the three workloads of the specification is given in the
-following table for run 18, as standard-cell power at the typical corner with
+following table for run 19, as standard-cell power at the typical corner with
 the activity of the bench runs on the routed netlist. The idle run has three
 links listening to noise, the one-link run covers the first search of link 0,
 and the full-load run has three lanes searching. The twelve SRAMs draw about
-53.2 mW in every workload (run 15) and are left out of the ratios.
+53.2 mW in every workload (runs 15 and 19) and are left out of the ratios.
 
 ==========  ==============  ==================  =====
 Workload    Standard cells  Share of full load  Limit
 ==========  ==============  ==================  =====
-Idle        9.12 mW         15.5%               18%
-One link    25.94 mW        44.1%               48%
-Full load   58.84 mW        100%
+Idle        9.13 mW         15.5%               18%
+One link    26.01 mW        44.2%               48%
+Full load   58.85 mW        100%
 ==========  ==============  ==================  =====
 
-Both ratios are met (``make power-ratios`` on run 18). On the routed block of
+Both ratios are met (``make power-ratios`` on run 19). On the routed block of
 run 15, before the front-end gates of the RTL, idle came to 30.1% and one link
 to 53.2% of full load, because the clock tree above the leaf gates kept
 running in idle. ``make power`` also reports each workload at the slow corner
 and by clock group and unit. At the slow corner (SS, 0.63 V, 100 C) idle is
-9.73 mW, one link 23.36 mW and full load 49.95 mW, which is 19.5% and 46.8%,
+9.78 mW, one link 23.47 mW and full load 50.05 mW, which is 19.5% and 46.9%,
 because leakage weighs more in the small idle figure there.
 
 6. Test
