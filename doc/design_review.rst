@@ -81,16 +81,17 @@ listed in the following table.
 Id     Severity  Failing case                                     Fix                                              Covered by
 =====  ========  ===============================================  ===============================================  ======================================
 R-16   high      A trial tree reached 379.2 ps at the clock-      Gates of the RTL stand beside their tap          Insertion-delay and skew script on
-                 tree stage, 0.8 ps below the 380 ps limit,       buffer, and gates enabled by a port strobe       the routed database, run 18
-                 and routing added about 4 ps in run 14           stand beside their registers at the pins
+                 tree stage, 0.8 ps below the 380 ps limit,       buffer, and gates enabled by a port strobe       the routed database: 400.1 ps in
+                 and routing added about 4 ps in run 14           stand beside their registers. The ECO stage      run 18, 374.6 ps in run 19
+                                                                  trims the delay buffers on the routed wires
 R-17   high      A table write or a clear arriving while every    The table gate is enabled by the write strobe    test=registers, which writes and
                  gate of its unit is closed would be lost,        itself, and no register behind a closed gate     reads back the gain table and clears
                  because the plan listed only three enables       takes a clear. The plan now lists every          OVERRUN and ABORTED. Writes in each
                  from other units                                 enable that comes from another unit              cycle of a strobe period are not run
-R-18   medium    Enables lose 200 ps to the gate's early clock,   Every enable path ends on a clock-gating         Sign-off slack in both modes, run 18
-                 and the long cross-unit enables had no budget    check that the flow repairs and sign-off times
+R-18   medium    Enables lose 200 ps to the gate's early clock,   Every enable path ends on a clock-gating         Sign-off slack in both modes, runs
+                 and the long cross-unit enables had no budget    check that the flow repairs and sign-off times   18 and 19
 R-19   medium    The plan's idle figure priced a gated leaf-      The ratio is judged only on the routed           Power ratios on the routed database,
-                 tree sink at 1.6 uW against 3.1 to 3.9 uW        database with its extracted parasitics. Stage    run 18
+                 tree sink at 1.6 uW against 3.1 to 3.9 uW        database with its extracted parasitics. Stage    runs 18 and 19
                  measured, which puts idle at 17.8% to 18.6%      gates for the detector schedule not made
 R-20   medium    The plan evaluated the HOLD count after          The count is evaluated with the window's gain    The gain-latency assertion of every
                  detection, so the return to LISTEN would         steps, as the RTL does, and the plan says so     bench run
