@@ -41,6 +41,7 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 16      SDC on wires, shift hold       ECO, GDS        16.5      0.0          12.1      0           n/a    36,379
 17      Signals from M2                ECO, GDS        13.6      0.0          12.0      0           0      n/a
 18      Gated front ends, port regs    ECO, GDS        15.3      0.0          10.7      0            n/a   36,852
+19      Strap columns, clock trim      ECO, GDS        18.5      0.0          10.3      0           0      36,839
 ======  =============================  ==============  ========  ===========  ========  ==========  =====  ===============
 
 2. Records
@@ -81,3 +82,6 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 - 18_gated_front_ends.rst: gates of the RTL for every front-end and lane
   register, the port registers, three variants of the gate placement, and
   the recorded whole sign-off run.
+- 19_ir_and_insertion.rst: tree buffers between the supply straps, the
+  delay buffers of the clock branches trimmed on routed wires, the M5 pitch
+  halved, and the recorded whole sign-off run.
