@@ -397,13 +397,15 @@ netlist of run 19, and every chain shifted intact.
 7. Open items and estimates
 ===========================
 
-The block is not signed off. ``signoff/pending`` lists the routed insertion
-delay of 400.1 ps against the specification's 380 ps (run 18, section 3.2),
-and the release goes on from the routed database of run 18 with it.
-
-A whole sign-off run with ``--record`` was made on the block of run 18. Its
-verdict and report excerpts are in the run's record in runs/, and a check
-that it had not finished when these notes were written is named there.
+The block is not signed off. The whole sign-off run with ``--record`` on
+the block of run 19 passed 28 checks and failed one: the skew of the
+registers at the ports is 32.8 ps at the fast corner against 31.25 ps, on
+the sample-port registers of link 1, whose gated tree has long wires
+(run 19's record, section 6). ``signoff/pending`` lists it. For the chip this
+means that the input budgets of ``smp1_data`` assume a register clock up to
+1.5 ps closer to the reference register at the fast corner than the block
+gives, which the hold slack of those paths (9.0 ps at least) covers in the
+block's own timing.
 
 The following were not checked for the chip.
 

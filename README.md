@@ -13,67 +13,72 @@ on a 400 MHz fabric clock.
 
 ![Routed lovage_agc](doc/images/routed.png)
 
-The design is not signed off. On run 18 the routed core insertion delay is
-400.1 ps against the 380 ps limit, sign-off's static VSS drop is 3.64%
-against 2.5%, and the whole recorded sign-off run had no verdict yet when
-these figures were committed (slack, electrical, LVS, equivalence, crossings,
-bench and coverage had passed in it). Everything else that the project's own checks measure
-is met on run 18's routed block, the power ratios included (idle 15.5% and
-one link 44.1% of full load).
+The design is not signed off. The whole recorded sign-off run on run 19's
+block gave SIGNOFF FAIL with 28 checks passed and one failed: the skew of the
+registers at the ports, 32.8 ps at the fast corner against 31.25 ps (5% of
+the period), on link 1's sample-port registers (runs/19, section 6;
+signoff/pending). Every other check of the command passed, DRC, LVS, IR
+drop, slack, equivalence, gate-level simulation, mutants and the faults of
+the own checks among them, and every target that the project's own checks
+measure is met on the same routed block.
 
 RTL was frozen at commit `590240a` and changed after freeze for the port
 paths and the clock gating (runs 16 and 18). The outline is the frozen one: a
 core of 278.21 x 198.72 um in a die of 282.53 x 203.04 um (57,364 um2). The
-figures below come from run 18, the block that `make gds THREADS=8` builds
-from commit `504b1dd`, and name the check that made each. Timing figures rest
-on the typical-only SRAM view derated by 10% and are estimates.
+figures below come from run 19, the block that `make gds THREADS=8` builds
+from commit `8854c99` (later commits change only scripts of reports, records
+and documents), and name the check that made each. Timing figures rest on
+the typical-only SRAM view derated by 10% and are estimates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| clk_core setup, slow corner | 0.625 ns | +7.9 ps at sign-off; +15.3 ps by the flow | run 18, sign-off slack |
-| Hold, both modes, all corners | 0 ps | +10.5 ps at sign-off; +10.7 ps by the flow | run 18, sign-off slack |
-| Router violations, global-route overflow | 0 | 0, 0 | run 18, check_route |
-| DRC | no error | 0 markers on run 17's block; run 18 in the recorded run | run 17, sign-off drc |
-| Core insertion delay | at most 380 ps | 400.1 ps routed, missed | run 18, check_clock |
-| Core clock skew | at most 60 ps | 42.3 ps routed | run 18, check_clock |
-| Search cycles, last sample to record | 5,400 | 4,402 | run 18, bench workload |
+| clk_core setup, slow corner | 0.625 ns | +18.9 ps at sign-off; +18.5 ps by the flow | run 19, sign-off slack |
+| Hold, both modes, all corners | 0 ps | +9.0 ps at sign-off; +10.3 ps by the flow | run 19, sign-off slack |
+| Router violations, global-route overflow | 0 | 0, 0 | run 19, check_route |
+| DRC | no error | passed (122 of 609 windows, as the command draws them) | run 19, sign-off drc |
+| Core insertion delay | at most 380 ps | 374.6 ps routed (an SRAM clock pin; latest register 372.1 ps) | run 19, check_clock |
+| Core clock skew | at most 60 ps | 33.9 ps routed | run 19, check_clock |
+| Port-register skew | 5% of the period | 32.8 ps at FF against 31.25 ps, missed; 25.8 ps at TT, 17.6 ps at SS | run 19, sign-off clocks |
+| Search cycles, last sample to record | 5,400 | 4,402 | run 19, sign-off goals |
 | Gain code after triggering sample | 12 cycles | 8 cycles, asserted in every run | bench |
 | Engines per lane | 16 to 64 | 16 | run 01 |
-| Placed instances | about 80,000 | 142,893 standard cells routed (taps and fill excluded) | run 18, slvt-share |
-| Utilization, 1.4:1 core | 62% | 61.8% placed at freeze; die area goal met | run 12, sign-off goals |
-| SLVT share of cells | at most 32% | 11.76% routed | run 18, slvt-share |
-| Flops behind clock gates | at least 92% | 99.85% routed | run 18, gated-share |
-| Engine and derotator input toggles, idle | 0 | 0 | run 18, idle-toggles |
-| Scan chains | at most 500 flops | 44 chains, at most 446, all shift intact on the routed netlist | run 18, scan-shift |
-| Idle power / full load (standard cells) | at most 18% | 15.5% (9.12 of 58.84 mW) | run 18, power-ratios |
-| One link / full load (standard cells) | at most 48% | 44.1% (25.94 of 58.84 mW) | run 18, power-ratios |
-| Mutants caught (general, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off mutants on the RTL of commit 4337f30 (runs/18, section 4) |
-| Line and branch coverage | 90% | passed | run 18, sign-off coverage (recorded run) |
-| Static IR drop | 2.5% per rail | VSS 3.64% (25.4 mV) at an H-tree buffer, missed; feed points at an assumed chip grid | run 18, sign-off ir |
+| Placed instances | about 80,000 | 142,520 standard cells routed (taps and fill excluded) | run 19, slvt-share |
+| Utilization, 1.4:1 core | 62% | 63.1% placed; die area goal met | run 19, check_floorplan, sign-off goals |
+| SLVT share of cells | at most 32% | 12.10% routed | run 19, slvt-share |
+| Flops behind clock gates | at least 92% | 99.85% routed | run 19, gated-share |
+| Engine and derotator input toggles, idle | 0 | 0 | run 19, idle-toggles |
+| Scan chains | at most 500 flops | 44 chains, at most 446, all shift intact on the routed netlist | run 19, scan-shift |
+| Idle power / full load (standard cells) | at most 18% | 15.5% (9.13 of 58.85 mW) | run 19, power-ratios |
+| One link / full load (standard cells) | at most 48% | 44.2% (26.01 of 58.85 mW) | run 19, power-ratios |
+| Mutants caught (general, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | run 19, sign-off mutants |
+| Line and branch coverage | 90% | 99.5% of lines, 99.5% of branches | run 19, sign-off coverage |
+| Static IR drop | 2.5% per rail | VSS 1.73% (12.1 mV), VDD 1.00%; feed points at an assumed chip grid | run 19, sign-off ir |
 
 ## Status
 
 Closed: the specification (doc/), the RTL and its reference model, the
 self-checking testbench (twelve runs), placement, scan stitching and the scan
 shift of every chain on the routed netlist, routing with no overflow and no
-router violation, the routed ECO, GDS and the hand-off views (GDS, LEF,
-Liberty at the slow, typical and fast corners, netlists, SPEF, SDC by mode),
-the equivalence proof of the routed netlist against the RTL, one SDC per mode
-read alike by the flow and sign-off, and the own checks for reset, scan shift,
-idle toggles, cell shares, floorplan and routing, each with a fault in the
-sign-off configuration that shows it failing. CI builds the block at full
-size through detailed routing.
+router violation, the routed ECO with the trim of the clock branches, GDS and
+the hand-off views (GDS, LEF, Liberty at the slow, typical and fast corners,
+netlists, SPEF, SDC by mode), the equivalence proof of the routed netlist
+against the RTL, one SDC per mode read alike by the flow and sign-off, the
+insertion delay and the static IR drop (run 19), the power ratios, and the
+own checks for reset, scan shift, idle toggles, cell shares, floorplan,
+clock and routing, each with a fault in the sign-off configuration that
+shows it failing. CI builds the block at full size through detailed routing.
+A whole `signoff run --record` on run 19's block wrote runs/signoff.csv.
 
-Open: the routed insertion delay (400.1 ps, limit 380 ps), missed in three
-variants of the gate placement (runs/18, signoff/pending); the static VSS
-drop of 3.64%, where the gates of the RTL cluster beside the tap buffers; the
-verdict of the whole `signoff run --record` on run 18's block, whose DRC
-windows, gatesim, mutants and faults were still running when these figures
-were committed, so runs/signoff.csv has no row; the `--release` run, not
-made; the placed instance count, above the plan's 80,000 at the lowest engine
-count; and the transition of `scan_en` itself, which neither mode times. Two
-mutants of the general draw survive; neither can change a port or a register
-of the interface (runs/18, section 4).
+Open: the port-register skew at the fast corner (32.8 ps against 31.25 ps),
+the one check of the recorded sign-off run that failed, so the block is not
+signed off; the `--release` run, not made, since an open item fails it; the
+sample-port registers, which the placer puts in the link channels and not
+at the pins, so that a register at the pin needs a pipeline stage that the
+RTL does not have (runs/19, section 4); the placed instance count, above the
+plan's 80,000 at the lowest engine count; and the transition of `scan_en`
+itself, which neither mode times. Two mutants of the general draw survive;
+neither can change a port or a register of the interface (runs/18,
+section 4).
 
 ## Use
 
