@@ -347,11 +347,21 @@ puts "Trunk buffers: [llength $trunk_points], run [format %.1f $run] um"
 # below the tap and the tree builder gives the small gates a tree of their
 # own. A tap whose registers all sit behind gates of the RTL gets neither leaf
 # buffer.
-proc leaf_buffer {tap_net kind sinks} {
+#
+# A gate enabled by a port's strobe stands beside its registers, and the
+# registers of one link spread over its channel. Each such gate gets a leaf
+# buffer of its own beside the tap buffer, which drives the wire to the gate.
+# On one buffer at the centre of the port gates of two links, link 1's clock
+# ran west and back east through a tree buffer, and its registers arrived
+# 25 ps after the block's mean at the fast corner, where wire delay shrinks
+# less than cell delay: sign-off's port-register skew was 32.8 ps against
+# 31.25 ps (run 19).
+proc leaf_buffer {tap_net kind sinks {at {}}} {
     set index [llength $::leaf_roots]
     set name  clock_${kind}_buffer_$index
     set net   clock_${kind}_$index
-    place_buffer $name $::htree_buffer [sink_mean $sinks 0] [sink_mean $sinks 1]
+    if {![llength $at]} { set at [list [sink_mean $sinks 0] [sink_mean $sinks 1]] }
+    place_buffer $name $::htree_buffer {*}$at
     connect_pin $tap_net $name/A
     make_net $net
     connect_pin $net $name/Y
@@ -367,13 +377,14 @@ proc leaf_buffer {tap_net kind sinks} {
 proc tap_sinks {tap_net sinks} {
     set registers   {}
     set small_gates {}
+    set port_gates  {}
     foreach sink $sinks {
         set inst   [[lindex $sink 2] getInst]
         set master [$inst getMaster]
         if {![string match ICG* [$master getName]]} {
             lappend registers $sink
         } elseif {[port_gate $inst]} {
-            lappend small_gates $sink
+            lappend port_gates $sink
         } elseif {[lindex $sink 3] >= $::tap_gate_sinks || [string match *u_icg* [$inst getName]]} {
             set iterm [lindex $sink 2]
             $iterm disconnect
@@ -385,6 +396,8 @@ proc tap_sinks {tap_net sinks} {
     }
     if {[llength $registers]} { leaf_buffer $tap_net leaf $registers }
     if {[llength $small_gates]} { leaf_buffer $tap_net gates $small_gates }
+    set tap_point [inst_center [[[$::block findNet $tap_net] getFirstOutput] getInst]]
+    foreach sink $port_gates { leaf_buffer $tap_net port [list $sink] $tap_point }
 }
 
 set leaf_roots {}
@@ -417,7 +430,7 @@ detailed_placement
 foreach name $tree_buffers {
     [$block findInst $name] setPlacementStatus FIRM
 }
-set upper_buffers [lsearch -all -inline -not -regexp $tree_buffers {^clock_(leaf|gates)_buffer_}]
+set upper_buffers [lsearch -all -inline -not -regexp $tree_buffers {^clock_(leaf|gates|port)_buffer_}]
 set upper_nets    [lrange $clock_trunk_nets 0 end-[llength $children_nets]]
 set_dont_touch [get_cells $upper_buffers]
 set_dont_touch [get_nets $upper_nets]

@@ -47,7 +47,7 @@ ESTIMATE_LANE_FIXED = 1000
 ESTIMATE_LANE_PER_ENGINE = 70
 
 # Cells that layout adds under names of its own
-CLOCK_TREE = re.compile(r"^(clkbuf_|clock_(trunk|htree|leaf|gates|sram|delay)_buffer)")
+CLOCK_TREE = re.compile(r"^(clkbuf_|clock_(trunk|htree|leaf|gates|port|sram|delay)_buffer)")
 SCAN = re.compile(r"^scan_(enable|out)_buffer")
 TOP_RESET = re.compile(r"^(u_(core|fabric)_reset_(sync|bypass)|(core|fabric)_reset_delay|reset_delay_buffer)")
 HOLD = re.compile(r"^hold\d+$")

@@ -147,6 +147,7 @@ proc clock_group {name} {
         clock_htree_buffer_*  htree
         clock_leaf_buffer_*   tap_leaf
         clock_gates_buffer_*  tap_leaf
+        clock_port_buffer_*   tap_leaf
         clock_delay_buffer*   delay
         clock_sram_buffer_*   sram_buffers
     } {
