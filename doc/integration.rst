@@ -16,12 +16,12 @@ access point from a single instance. Its function, ports and registers are
 given in the Lovage-AGC Plan and the Lovage-AGC Interface Specification. This
 document gives what the chip needs to place, clock, power and test it.
 
-The figures below come from run 19 (the block that ``make gds THREADS=8``
-builds from commit 8854c99) unless another run is named. Its flow figures are
-setup +18.5 ps and hold +27.4 ps at the slow corner, setup +155.8 ps and hold
-+10.3 ps at the fast corner, shift-mode hold +10.3 ps, no router violation, a
-routed insertion delay of 374.6 ps and a skew of 33.9 ps. Sign-off's slack is
-+18.9 ps setup and +9.0 ps hold. Section 7 says what is still open.
+The figures below come from run 20 (the block that ``make gds THREADS=8``
+builds from commit 2bf93bd) unless another run is named. Its flow figures are
+setup +5.7 ps and hold +30.1 ps at the slow corner, setup +155.4 ps and hold
++11.1 ps at the fast corner, shift-mode hold +11.1 ps, no router violation, a
+routed insertion delay of 375.3 ps and a skew of 40.7 ps. Sign-off's slack is
++4.4 ps setup and +9.3 ps hold. Section 7 says what is still open.
 
 The hand-off views are listed in the following table. ``make views`` writes
 them from the routed ECO database into ``build/lovage_agc/views/`` and then
@@ -48,7 +48,7 @@ Constraints       ``lovage_agc_func.sdc``,      Each mode as sign-off reads it, 
                                                 registers of the port budgets resolved
 ================  ============================  =============================================
 
-In run 19 the abstract check passed with 751 of 751 ports on their edges and
+In run 20 the abstract check passed with 751 of 751 ports on their edges and
 layers, obstructions on M1 to M7 only and 26 M7 straps for each supply. The
 constraint files name the register from which the port budgets count
 (section 3.3), so they need neither the sign-off command's helper that chose
@@ -59,7 +59,7 @@ given with ``-to`` or ``-through``, so the 625 ps bound on the raw resets is
 taken from the constraint file and not from the model. In run 15 the models
 agreed with the block's own timing within 0.03 ps on setup and hold and within
 1.75 ps on clock-to-output without derates, compared at one slew and load
-point. The models of runs 18 and 19 were not compared.
+point. The models of runs 18 to 20 were not compared.
 
 The sample buffers are abstract views of the kit. They are empty cells in the
 GDS, and their timing comes from a typical-only Liberty view.
@@ -90,7 +90,7 @@ on M5 on the north and south edges, and each pin's exact shape is in the
 abstract. The bits of one port are not in order along the edge, and ports of
 different links interleave, because the pins were placed for the shortest
 wires inside the block. ``scripts/pin_map.py`` generates the table below from
-the routed DEF of run 19.
+the routed DEF of run 20.
 
 The signal pins are given in the following table by edge. From and To are the
 first and last pin of a port in um along its edge, y on the west and east edges
@@ -166,7 +166,7 @@ south-east corner, with ``rst_core_n`` beside it. ``clk_fabric`` and
 ``rst_fabric_n`` enter at the same place on the north edge. Inside, three
 trunk buffers with wires of double width and spacing on M6 and M7 carry
 ``clk_core`` 210.4 um north and then west to the centre of the register load
-at (166.7, 100.6) um (run 19, clock tree stage). A two-level H-tree feeds four
+at (166.7, 100.6) um (run 20, clock tree stage). A two-level H-tree feeds four
 tap points from there. The clock gates of the RTL hang on the tap nets beside
 the tap buffers, and the leaf trees hang below them.
 
@@ -179,7 +179,7 @@ strong as ``BUFx8_ASAP7_75t_R``, every other input by one as strong as
 
 The mean clock arrival at the registers is the delay that the chip's spine
 must balance against the rest of the chip. It was measured on the ECO
-database of run 19 with the finish SPEF and the functional SDC, one corner a
+database of run 20 with the finish SPEF and the functional SDC, one corner a
 session (``make clock-arrivals``), and is given in the following table. Each
 sink's arrival is taken midway between its early and late arrival under the
 5% derates of the constraints. The twelve SRAM clock pins are given apart.
@@ -187,32 +187,32 @@ sink's arrival is taken midway between its early and late arrival under the
 ============  ======  ==========  ============  ==================
 Clock         Corner  Sinks       Mean arrival  Earliest, latest
 ============  ======  ==========  ============  ==================
-clk_core      slow    19,170      360.0 ps      340.7, 372.1 ps
-clk_core      fast    19,170      223.8 ps      212.5, 251.4 ps
-clk_fabric    slow    98          100.6 ps      98.7, 101.5 ps
-clk_fabric    fast    98          65.8 ps       63.3, 67.0 ps
-SRAM clocks   slow    12          367.6 ps      357.5, 374.6 ps
-SRAM clocks   fast    12          228.9 ps      224.6, 234.7 ps
+clk_core      slow    19,170      357.4 ps      334.6, 375.3 ps
+clk_core      fast    19,170      222.7 ps      213.1, 245.4 ps
+clk_fabric    slow    98          102.0 ps      100.4, 102.8 ps
+clk_fabric    fast    98          66.6 ps       64.1, 67.8 ps
+SRAM clocks   slow    12          364.1 ps      354.6, 374.4 ps
+SRAM clocks   fast    12          228.1 ps      223.0, 234.7 ps
 ============  ======  ==========  ============  ==================
 
-The spine must deliver ``clk_core`` so that 360.0 ps after the pin at the slow
-corner, and 223.8 ps at the fast one, lines up with the clock of the logic
+The spine must deliver ``clk_core`` so that 357.4 ps after the pin at the slow
+corner, and 222.7 ps at the fast one, lines up with the clock of the logic
 that exchanges data with the block. The port budgets count from the register
 whose arrival is nearest the mean (section 3.3). The constraint files of the
-views name ``gen_link[2].u_detector.power_low[2]`` for ``clk_core``, at
-360.0 ps (slow) and 223.9 ps (fast), and ``u_reg_bus.state[2]`` for
-``clk_fabric``, at 100.7 ps and 65.6 ps.
+views name ``gen_link[0].u_detector.real_parts[26]`` for ``clk_core``, at
+357.4 ps (slow) and 222.8 ps (fast), and ``u_reg_bus.state[2]`` for
+``clk_fabric``, at 102.1 ps and 66.5 ps.
 
-The latest ``clk_core`` sink is an SRAM clock pin of link 2
-(``gen_link[2].u_capture.gen_chain[3].u_ram.u_macro``) at 374.6 ps, within
-the specification's insertion limit of 380 ps, and the latest register is at
-372.1 ps. The skew over all ``clk_core`` sinks is 33.9 ps against 60 ps (run
-19, ECO clock report, slow corner). The ECO stage trims the delay buffers of
-each branch on the routed wires (Lovage-AGC Plan, section 7.4). The fast
-corner's latest register, 251.4 ps, is a sample-port register, whose branch
-runs on long wires that the fast corner speeds up less than the cells. The
-shift mode uses the same tree with every gate open, and its arrivals were not
-measured.
+The latest ``clk_core`` sink is a sample-port register of link 1
+(``gen_link[1].u_sample_port.port_data[63]``) at 375.3 ps, within the
+specification's insertion limit of 380 ps. The skew over all ``clk_core``
+sinks is 40.7 ps against 60 ps (run 20, ECO clock report, slow corner). The
+ECO stage trims the delay buffers of each branch on the routed wires
+(Lovage-AGC Plan, section 7.4). The sample-port registers are the latest at
+the fast corner too (245.4 ps), since their trees run on long wires that the
+fast corner speeds up less than the cells; sign-off's skew of the registers
+at the ports is 26.3 ps there, against 31.25 ps. The shift mode uses the same
+tree with every gate open, and its arrivals were not measured.
 
 3.3 Port budgets
 ----------------
@@ -221,7 +221,7 @@ Every port budget counts from the clock arrival at the reference register of
 its clock at the same corner (section 3.2). An input budget is the time after
 that arrival by which the data must be at the pin, and an output budget is the
 time that the chip takes from the pin to its own register. The budgets of each
-mode are given in the following table, from ``constraints/`` of run 19.
+mode are given in the following table, from ``constraints/`` of run 20.
 
 ======================================================  =====  ==========  ========  ========
 Ports                                                   Mode   Clock       Input     Output
@@ -308,7 +308,7 @@ core. They are 0.544 um wide and 10.8 um apart for each net, and VDD and VSS
 alternate 5.4 um apart. Below them the grid has M5 straps every 2.7 um, M6
 straps every 5.4 um and M1 and M2 rails, with M5 straps every 2.16 um over
 each SRAM. ``scripts/pin_map.py --supplies`` generates the table below from
-the routed DEF of run 19.
+the routed DEF of run 20.
 
 The supply pins are given in the following table, in um, for a die of 282.528 x
 203.040 um.
@@ -345,26 +345,26 @@ the tree buffers now stand between the straps and the M5 pitch is halved.
 -----------------
 
 The power of the three workloads of the specification is given in the
-following table for run 19, as standard-cell power at the typical corner with
+following table for run 20, as standard-cell power at the typical corner with
 the activity of the bench runs on the routed netlist. The idle run has three
 links listening to noise, the one-link run covers the first search of link 0,
 and the full-load run has three lanes searching. The twelve SRAMs draw about
-53.2 mW in every workload (runs 15 and 19) and are left out of the ratios.
+53.2 mW in every workload (runs 15, 19 and 20) and are left out of the ratios.
 
 ==========  ==============  ==================  =====
 Workload    Standard cells  Share of full load  Limit
 ==========  ==============  ==================  =====
-Idle        9.13 mW         15.5%               18%
-One link    26.01 mW        44.2%               48%
-Full load   58.85 mW        100%
+Idle        9.11 mW         15.5%               18%
+One link    25.99 mW        44.2%               48%
+Full load   58.82 mW        100%
 ==========  ==============  ==================  =====
 
-Both ratios are met (``make power-ratios`` on run 19). On the routed block of
+Both ratios are met (``make power-ratios`` on run 20). On the routed block of
 run 15, before the front-end gates of the RTL, idle came to 30.1% and one link
 to 53.2% of full load, because the clock tree above the leaf gates kept
 running in idle. ``make power`` also reports each workload at the slow corner
 and by clock group and unit. At the slow corner (SS, 0.63 V, 100 C) idle is
-9.78 mW, one link 23.47 mW and full load 50.05 mW, which is 19.5% and 46.9%,
+9.74 mW, one link 23.43 mW and full load 49.99 mW, which is 19.5% and 46.9%,
 because leakage weighs more in the small idle figure there.
 
 6. Test
@@ -372,7 +372,7 @@ because leakage weighs more in the small idle figure there.
 
 The block has full scan with 44 chains, stitched by location after the first
 placement. No chain crosses a clock domain. The chains are given in the
-following table, from the stitch table of run 19.
+following table, from the stitch table of run 20.
 
 =========  ==========  ==========  =======================================
 Chains     Clock       Flops each  Ports
@@ -392,7 +392,7 @@ chains deliver their data inverted at ``scan_out``. The order and polarity of
 every flop are in the stitch table that the flow writes
 (``build/lovage_agc/scan_stitch/scan_chains.tsv``), which the chip's pattern
 generation needs. The shift through all 44 chains was simulated on the routed
-netlist of run 19, and every chain shifted intact.
+netlist of run 20, and every chain shifted intact.
 
 7. Open items and estimates
 ===========================
@@ -415,7 +415,7 @@ The following were not checked for the chip.
   ``test_mode`` at 1, which no sign-off mode times.
 - Dynamic IR drop. Only the static drop was analysed.
 - Pattern generation and fault coverage of the scan chains.
-- The views of run 19 in a top. No top has read them, and their timing models
+- The views of run 20 in a top. No top has read them, and their timing models
   were not compared with the block's own timing.
 
 The following figures rest on the typical-only view of the SRAM or on

@@ -380,7 +380,7 @@ cases in which the base is already old.
 4.4 Cell count as built
 -----------------------
 
-The standard cells of the routed netlist of run 19 are counted by unit in the
+The standard cells of the routed netlist of run 20 are counted by unit in the
 following table, against the first size estimate of each unit at E = 16.
 ``scripts/cell_count_by_unit.py`` generates the table from the routed netlist
 and its DEF. A cell takes the unit of its instance name. A cell that synthesis
@@ -394,31 +394,31 @@ the capture estimate included, so it has no estimate of its own.
 =======================  ========  ======  ======  ======  =======  =====  ============
 Unit                     Estimate  Link 0  Link 1  Link 2  Total    Ratio  Hold buffers
 =======================  ========  ======  ======  ======  =======  =====  ============
-sample_port                        810     1,068   774     2,652           1,374
-link_capture             1,500     6,310   6,272   6,373   18,955   4.21   8,379
-link_detector            2,000     10,590  10,955  10,434  31,979   5.33   2,065
-link_agc                 1,400     2,874   2,882   2,870   8,626    2.05   739
-cfo_estimator            1,000     1,541   1,580   1,531   4,652    1.55   207
-search_lane              2,120     5,982   5,679   5,880   17,541   2.76   1,938
-corr_engine (x16)        4,320     6,046   6,071   6,176   18,293   1.41   719
-derotator                3,000     4,834   4,743   4,901   14,478   1.61   770
-peak_select              2,500     6,559   6,429   6,432   19,420   2.59   1,451
+sample_port                        837     993     840     2,670           1,418
+link_capture             1,500     6,228   6,224   6,302   18,754   4.17   8,147
+link_detector            2,000     10,682  10,938  10,427  32,047   5.34   2,163
+link_agc                 1,400     2,875   2,863   2,937   8,675    2.07   845
+cfo_estimator            1,000     1,542   1,549   1,551   4,642    1.55   183
+search_lane              2,120     6,045   5,713   5,937   17,695   2.78   2,079
+corr_engine (x16)        4,320     6,020   6,043   6,105   18,168   1.40   617
+derotator                3,000     4,843   4,738   4,873   14,454   1.61   732
+peak_select              2,500     6,501   6,472   6,402   19,375   2.58   1,417
 
-Front end                5,900     22,125  22,757  21,982  66,864   3.78   12,764
-Search lane              11,940    23,421  22,922  23,389  69,732   1.95   4,878
-Link                     17,840    45,546  45,679  45,371  136,596  2.55   17,642
+Front end                5,900     22,164  22,567  22,057  66,788   3.77   12,756
+Search lane              11,940    23,409  22,966  23,317  69,692   1.95   4,845
+Link                     17,840    45,573  45,533  45,374  136,480  2.55   17,601
 
-reg_bus                  3,000                             2,766    0.92   285
-Resets (top level)                                         43              10
-Clock tree                                                 2,485           0
-Scan enable and outputs                                    630             0
+reg_bus                  3,000                             2,743    0.91   261
+Resets (top level)                                         40              7
+Clock tree                                                 2,446           0
+Scan enable and outputs                                    626             0
 Unattributed                                               0               0
 
-Standard cells           56,520                            142,520  2.52   17,937
+Standard cells           56,520                            142,335  2.52   17,869
 =======================  ========  ======  ======  ======  =======  =====  ============
 
 Besides these cells, the block holds 12 sample-buffer macros, 8,836 taps and
-end caps and 520,302 fill cells.
+end caps and 520,739 fill cells.
 
 Each link's front end (sample port, capture, detector, AGC and CFO estimator)
 comes to about 22,300 routed cells against the 5,900 of the estimate, and to
@@ -450,8 +450,8 @@ to about 1.6 times its own.
 
 The planned size of the block is now the measured one at E = 16. The estimate
 gave about 56,500 synthesized cells at that value. Synthesis gives 114,012
-standard cells and the routed block 142,520 (run 19), of which 17,937 are hold
-buffers and 2,485 clock-tree cells, besides the twelve macros. E stays at 16, the
+standard cells and the routed block 142,335 (run 20), of which 17,869 are hold
+buffers and 2,446 clock-tree cells, besides the twelve macros. E stays at 16, the
 lowest value of the accepted range.
 
 5. Memories
@@ -583,7 +583,9 @@ and stand beside the tap buffer, each serving at most about 400 registers, and
 the tree builder builds only the leaf nets below them. A gate whose registers
 lie in two quadrants is copied into each, with the same enable. Each SRAM
 clock pin has a buffer of its own on the nearest tap, and the few registers on
-the free clock hang on one register leaf buffer at their tap. Every branch
+the free clock hang on one register leaf buffer at their tap. Each gate that a
+sample port's strobe enables stands beside its registers and hangs on a leaf
+buffer of its own beside the tap buffer. Every branch
 below a tap is then balanced to the latest with delay buffers, which stand
 behind the gate on a gated branch, so that they stop with it. Each tree
 buffer stands midway between a VDD and a VSS strap of M5 that reach its row
@@ -749,27 +751,33 @@ run 18). A chain of delay buffers and its short wires read slower on the
 extracted parasitics than on the placement estimate. The ECO stage therefore
 measures every branch of a tap on the extracted wires and removes, from the
 upstream end, the delay buffers that a branch has above the latest branch
-without any, less a tolerance of 2 ps (``flow/clock_trim.tcl``). In run 19 it
-removed 184 of the 903 delay buffers. The arrival by level as built is given
+without any, less a tolerance of 2 ps (``flow/clock_trim.tcl``). In run 20 it
+removed 265 of the 958 delay buffers. The arrival by level as built is given
 in the following table, at the slow corner and halfway between the early and
-late arrival, for the routed block of run 19.
+late arrival, for the routed blocks of runs 19 and 20.
 
-======================================  ==============
-Level                                   Run 19, routed
-======================================  ==============
-Trunk, three buffers                    90 ps
-H-tree, two levels to the taps          80 ps
-Tap net to the latest unpadded branch   12 ps
-Latest unpadded branch below the tap    191 ps
-Latest register                         372 ps
-Latest sink (an SRAM clock pin)         375 ps
-Limit                                   380 ps
-======================================  ==============
+======================================  ==============  ==============
+Level                                   Run 19, routed  Run 20, routed
+======================================  ==============  ==============
+Trunk, three buffers                    90 ps           92 ps
+H-tree, two levels to the taps          80 ps           77 ps
+Tap net to the latest unpadded branch   12 ps           11 ps
+Latest unpadded branch below the tap    191 ps          189 ps
+Latest register                         372 ps          375 ps
+Latest sink                             375 ps (SRAM)   375 ps
+Limit                                   380 ps          380 ps
+======================================  ==============  ==============
 
-The latest branch without delay buffers is that of the sample-port gates,
-which hang on a leaf buffer of the tap and stand beside their registers, so
-their tree spans the link channels. The mean arrival is 360.0 ps and the skew
-33.9 ps over every ``clk_core`` sink.
+The latest branches are those of the sample-port gates, which stand beside
+their registers, so that each tree spans its link's channel. In run 19 the
+gates of links 1 and 2 shared one leaf buffer between them, and link 1's
+registers arrived 25 ps after the block's mean at the fast corner, where wire
+delay shrinks less than cell delay; sign-off's port-register skew was 32.8 ps
+against 31.25 ps. In run 20 each sample-port gate has a leaf buffer of its own
+beside the tap buffer: the skew at the fast corner is 26.3 ps, and link 1's
+registers, whose branch keeps one delay buffer after the trim, are the latest
+sinks (375.3 ps). The mean arrival is 357.5 ps and the skew 40.7 ps over every
+``clk_core`` sink.
 
 Skew is limited to 60 ps over every clk_core sink, SRAM clock pins included.
 This block is one flat level, so the sign-off timing is already flat and no
