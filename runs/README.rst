@@ -42,6 +42,7 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 17      Signals from M2                ECO, GDS        13.6      0.0          12.0      0           0      n/a
 18      Gated front ends, port regs    ECO, GDS        15.3      0.0          10.7      0            n/a   36,852
 19      Strap columns, clock trim      ECO, GDS        18.5      0.0          10.3      0           0      36,839
+20      Port-gate leaf buffers         ECO, GDS        5.7       0.0          11.1      0           0      36,823
 ======  =============================  ==============  ========  ===========  ========  ==========  =====  ===============
 
 2. Records
@@ -85,3 +86,6 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 - 19_ir_and_insertion.rst: tree buffers between the supply straps, the
   delay buffers of the clock branches trimmed on routed wires, the M5 pitch
   halved, and the recorded whole sign-off run.
+- 20_port_gate_buffers.rst: a leaf buffer for each sample-port gate, which
+  brought the port-register skew at the fast corner within its limit, and
+  the recorded whole sign-off run.
