@@ -327,16 +327,17 @@ The block's static IR drop is analysed with the chip grid assumed to run
 horizontal M8 straps of each net every 43.2 um, VDD from y = 10.8 um and VSS
 from y = 32.4 um. The supply enters at the crossings of those straps with the
 block's M7 straps of the same net, which ``scripts/power_sources.py`` lists in
-``signoff/lovage_agc.sources.toml``. For the grid of run 19 the file holds 130
+``signoff/lovage_agc.sources.toml``. For the grid of run 20 the file holds 130
 feed points for VDD (26 straps at five heights) and 104 for VSS (26 straps at
 four heights). The chip grid must provide M8 straps and M7 to M8 vias at least
 at these crossings, or the analysis does not hold.
 
-The block's worst static drop on run 19 is 1.73% (12.1 mV) on VSS and 1.00%
-(7.0 mV) on VDD, with 2.0 mW for each active SRAM and all 130 VDD and 104 VSS
-feed points (sign-off ir). The specification's 2.5% a rail covers the whole
-path from the chip's supply to the cells, so the chip's grid from its bumps
-to these feed points may add at most 0.77% on VSS and 1.50% on VDD. On run 18
+The block's worst static drop on run 20 is 2.02% (14.1 mV) on VSS and 0.90%
+(6.3 mV) on VDD, with 2.0 mW for each active SRAM and all 130 VDD and 104 VSS
+feed points (sign-off ir; run 19 read 1.73% and 1.00%). The specification's
+2.5% a rail covers the whole path from the chip's supply to the cells, so the
+chip's grid from its bumps to these feed points may add at most 0.48% on VSS
+and 1.60% on VDD. On run 18
 the drop was 3.64% on VSS at an H-tree tap, where the tap buffer, the gates
 beside it and their delay buffers drew through the two nearest via stacks;
 the tree buffers now stand between the straps and the M5 pitch is halved.
@@ -397,15 +398,13 @@ netlist of run 20, and every chain shifted intact.
 7. Open items and estimates
 ===========================
 
-The block is not signed off. The whole sign-off run with ``--record`` on
-the block of run 19 passed 28 checks and failed one: the skew of the
-registers at the ports is 32.8 ps at the fast corner against 31.25 ps, on
-the sample-port registers of link 1, whose gated tree has long wires
-(run 19's record, section 6). ``signoff/pending`` lists it. For the chip this
-means that the input budgets of ``smp1_data`` assume a register clock up to
-1.5 ps closer to the reference register at the fast corner than the block
-gives, which the hold slack of those paths (9.0 ps at least) covers in the
-block's own timing.
+The block is not signed off yet. The whole sign-off run with ``--record``
+on the block of run 20 had passed 23 checks, DRC, LVS, IR drop and slack
+among them, and had not finished its clocks, exceptions, constrained, sdc,
+goals and faults checks when these notes were written (run 20's record,
+section 3). Its clocks check, run alone, passed the skew of the registers at
+the ports at every corner (26.3 ps at the fast corner against 31.25 ps),
+which run 19's block missed. ``signoff/pending`` is empty.
 
 The following were not checked for the chip.
 

@@ -16,23 +16,24 @@ H-tree taps, apart from the few that must see an event in any cycle. It
 registers each sample input in its link's sample port and the result ready
 at the east edge, and the block routes signals from M2 up. The flow places
 the tree buffers between the supply straps and trims the clock branches'
-delay buffers on the routed wires. Its figures come from run 19, the block
-built from commit 8854c99. The block is not signed off (section 2).
+delay buffers on the routed wires, and gives each sample-port gate a leaf
+buffer of its own. Its figures come from run 20, the block built from commit
+2bf93bd (section 2 gives its sign-off verdict).
 
-The flow figures of run 19 are given in the following table.
+The flow figures of run 20 are given in the following table.
 
 ===============================  ==========  ==========
-Figure                           Run 19      Limit
+Figure                           Run 20      Limit
 ===============================  ==========  ==========
-Setup, slow corner               +18.5 ps    0 ps
-Hold, slow corner                +27.4 ps    0 ps
-Setup, fast corner               +155.8 ps   0 ps
-Hold, fast corner                +10.3 ps    0 ps
-Hold, shift mode                 +10.3 ps    0 ps
+Setup, slow corner               +5.7 ps     0 ps
+Hold, slow corner                +30.1 ps    0 ps
+Setup, fast corner               +155.4 ps   0 ps
+Hold, fast corner                +11.1 ps    0 ps
+Hold, shift mode                 +11.1 ps    0 ps
 Router violations                0           0
-Core insertion delay, routed     374.6 ps    380 ps
-Core clock skew, routed          33.9 ps     60 ps
-Standard cells, routed           142,520
+Core insertion delay, routed     375.3 ps    380 ps
+Core clock skew, routed          40.7 ps     60 ps
+Standard cells, routed           142,335
 ===============================  ==========  ==========
 
 The views are listed in the following table. ``make views`` writes them from
@@ -61,18 +62,19 @@ Notes, the runs table and its records, and the notes on the tools.
 2. Known limitations
 ====================
 
-The design is not signed off. The whole sign-off run with ``--record`` on
-run 19's block gave SIGNOFF FAIL: 28 checks passed, and the clocks check
-failed on the skew of the port registers at the fast corner, 32.8 ps against
-31.25 ps, on link 1's sample-port registers (run 19, section 6).
-``signoff/pending`` lists it. The ``--release`` run was not made, since an
-open item fails it.
+The design is not signed off yet. The whole sign-off run with ``--record`` on
+run 20's block had passed 23 checks, and had not finished its clocks,
+exceptions, constrained, sdc, goals and faults checks, when this note was
+written (run 20, section 3). The clocks check run alone on the block passed
+the port-register skew that run 19 missed. ``signoff/pending`` is empty. The
+``--release`` run was not made.
 
-The routed insertion delay (374.6 ps) and sign-off's static drop (VSS 1.73%,
-VDD 1.00%) are met on run 19's block, where run 18 missed both. The power
-ratios are met: idle 15.5% and one link 44.2% of full-load standard-cell
-power at the typical corner (limits 18% and 48%), against 30.1% and 53.2% on
-run 15's block.
+The routed insertion delay (375.3 ps), the port-register skew (26.3 ps at
+the fast corner against 31.25 ps) and sign-off's static drop (VSS 2.02%, VDD
+0.90%) are met on run 20's block. The power ratios are met: idle 15.5% and
+one link 44.2% of full-load standard-cell power at the typical corner (limits
+18% and 48%), against 30.1% and 53.2% on run 15's block. Setup has 4.4 ps
+left at sign-off, on the input paths of the sample ports.
 
 The following further limitations hold.
 
@@ -80,10 +82,10 @@ The following further limitations hold.
   (run 19, section 4).
 - The placed instance count is above the plan's 80,000 even at the lowest
   engine count.
-- Two mutants of the general draw survive (runs 12, 18 and 19). Neither can
+- Two mutants of the general draw survive (runs 12, 18, 19 and 20). Neither can
   change a port or a register of the interface.
 - No top has read the views. Their timing models were compared with the
-  block's own timing on run 15's block, not on runs 18 or 19. The three SPEF files are one extraction, since
+  block's own timing on run 15's block, not on runs 18 to 20. The three SPEF files are one extraction, since
   the kit has one set of rules. The GDS holds fill cells and taps but no metal
   fill.
 
