@@ -68,11 +68,9 @@ idle-toggle checks stand.
 3. Whole sign-off run
 =====================
 
-``signoff run signoff/lovage_agc.toml -j 12 --record`` was started on this
-block at 08:28 from commit 2bf93bd, with signoff/pending empty. By 09:40,
-when this record was written, it had printed the following lines, and the
-clocks, exceptions, constrained, sdc, goals and faults checks and the record
-were still running:
+``signoff run signoff/lovage_agc.toml -j 12 --record`` ran on this block
+from commit 2bf93bd, with signoff/pending empty, from 08:28 to 09:45. It
+gave SIGNOFF PASS:
 
 .. code-block:: text
 
@@ -102,6 +100,14 @@ were still running:
            note: survivor 20 (all): rtl/corr_engine.sv:46: '(chain_open | active) & ~chain_close' stuck at 1 in 'if (rst) begin', in the logic of gen_link[2].u_lane.gen_engine[8].u_engine.active
    PASS  ir           2 of 2 items passed, 2868 s
    PASS  routing      6 of 6 items passed, 3484 s
+   PASS  exceptions   3 of 3 items passed, 4608 s
+   PASS  clocks       16 of 16 items passed, 4608 s
+   PASS  constrained  19 of 19 items passed, 4609 s
+   PASS  sdc          21 of 21 items passed, 4610 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 58 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lovage_agc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
 Sign-off's static drop is 2.02% (14.1 mV) on VSS and 0.90% (6.3 mV) on VDD
 (run 19: 1.73% and 1.00%). The mutants are those of run 19: 28 of 30 caught
@@ -113,6 +119,5 @@ to remove once nothing fails under it; the row was removed before the whole
 run started. The first whole run on this block, started at 07:25 with the
 row still in place, was stopped after 50 minutes for that reason.
 
-So the block has no verdict of a whole run in this record, and
-runs/signoff.csv still holds run 19's figures. The ``--release`` run was not
+runs/signoff.csv holds this run's figures. The ``--release`` run was not
 made.
