@@ -398,13 +398,10 @@ netlist of run 20, and every chain shifted intact.
 7. Open items and estimates
 ===========================
 
-The block is not signed off yet. The whole sign-off run with ``--record``
-on the block of run 20 had passed 23 checks, DRC, LVS, IR drop and slack
-among them, and had not finished its clocks, exceptions, constrained, sdc,
-goals and faults checks when these notes were written (run 20's record,
-section 3). Its clocks check, run alone, passed the skew of the registers at
-the ports at every corner (26.3 ps at the fast corner against 31.25 ps),
-which run 19's block missed. ``signoff/pending`` is empty.
+The whole sign-off run with ``--record`` on the block of run 20 gave
+SIGNOFF PASS (run 20's record, section 3), and ``signoff/pending`` is empty.
+The skew of the registers at the ports is 26.3 ps at the fast corner against
+31.25 ps. The ``--release`` run was not made.
 
 The following were not checked for the chip.
 

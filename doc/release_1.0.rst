@@ -62,12 +62,9 @@ Notes, the runs table and its records, and the notes on the tools.
 2. Known limitations
 ====================
 
-The design is not signed off yet. The whole sign-off run with ``--record`` on
-run 20's block had passed 23 checks, and had not finished its clocks,
-exceptions, constrained, sdc, goals and faults checks, when this note was
-written (run 20, section 3). The clocks check run alone on the block passed
-the port-register skew that run 19 missed. ``signoff/pending`` is empty. The
-``--release`` run was not made.
+The block is signed off: the whole sign-off run with ``--record`` on run 20's
+block gave SIGNOFF PASS with 29 checks passed (run 20, section 3), and
+``signoff/pending`` is empty. The ``--release`` run was not made.
 
 The routed insertion delay (375.3 ps), the port-register skew (26.3 ps at
 the fast corner against 31.25 ps) and sign-off's static drop (VSS 2.02%, VDD

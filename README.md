@@ -13,14 +13,11 @@ on a 400 MHz fabric clock.
 
 ![Routed lovage_agc](doc/images/routed.png)
 
-The design is not signed off yet. The whole recorded sign-off run on run
-20's block (commit `2bf93bd`, pending list empty) had passed 23 checks, DRC,
-LVS, IR drop, slack, equivalence, gate-level simulation and mutants among
-them, when these figures were committed; its clocks, exceptions,
-constrained, sdc, goals and faults checks were still running, so it has no
-verdict here (runs/20, section 3). The clocks check of the same block, run
-alone, passed the port-register skew that run 19 missed. Every target that
-the project's own checks measure is met on this routed block.
+The block is signed off: the whole recorded sign-off run on run 20's block,
+`signoff run signoff/lovage_agc.toml --record` from commit `2bf93bd` with an
+empty pending list, gave SIGNOFF PASS with 29 checks passed (runs/20,
+section 3), and every target that the project's own checks measure is met on
+the same routed block. The `--release` run was not made.
 
 RTL was frozen at commit `590240a` and changed after freeze for the port
 paths and the clock gating (runs 16 and 18). The outline is the frozen one: a
@@ -68,11 +65,9 @@ skew (run 20), the power ratios, and the own checks for reset, scan shift,
 idle toggles, cell shares, floorplan, clock and routing, each with a fault in
 the sign-off configuration that shows it failing. CI builds the block at full
 size through detailed routing. The whole `signoff run --record` on run 20's
-block had not finished when this was committed; runs/signoff.csv holds run
-19's figures, whose whole run failed only the port-register skew.
+block gave SIGNOFF PASS and wrote runs/signoff.csv.
 
-Open: the verdict of the whole recorded sign-off run on run 20's block; the
-`--release` run, not made; the
+Open: the `--release` run, not made; the
 setup margin, 4.4 ps at sign-off, on the input paths of the sample ports into
 their registers, which the placer puts in the link channels and not at the
 pins, so that a register at the pin needs a pipeline stage that the RTL does
