@@ -401,7 +401,8 @@ netlist of run 20, and every chain shifted intact.
 The whole sign-off run with ``--record`` on the block of run 20 gave
 SIGNOFF PASS (run 20's record, section 3), and ``signoff/pending`` is empty.
 The skew of the registers at the ports is 26.3 ps at the fast corner against
-31.25 ps. The ``--release`` run was not made.
+31.25 ps. ``signoff run --release`` on the same block gave SIGNOFF PASS
+(run 21's record, section 2).
 
 The following were not checked for the chip.
 

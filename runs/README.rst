@@ -43,6 +43,7 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 18      Gated front ends, port regs    ECO, GDS        15.3      0.0          10.7      0            n/a   36,852
 19      Strap columns, clock trim      ECO, GDS        18.5      0.0          10.3      0           0      36,839
 20      Port-gate leaf buffers         ECO, GDS        5.7       0.0          11.1      0           0      36,823
+21      Clean rebuild, release run     ECO, GDS        5.7       0.0          11.1      0           0      36,823
 ======  =============================  ==============  ========  ===========  ========  ==========  =====  ===============
 
 2. Records
@@ -89,3 +90,5 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 - 20_port_gate_buffers.rst: a leaf buffer for each sample-port gate, which
   brought the port-register skew at the fast corner within its limit, and
   the recorded whole sign-off run.
+- 21_release.rst: the block rebuilt from a clean checkout equal to run 20's,
+  its own checks, and the release sign-off run.

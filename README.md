@@ -17,7 +17,11 @@ The block is signed off: the whole recorded sign-off run on run 20's block,
 `signoff run signoff/lovage_agc.toml --record` from commit `2bf93bd` with an
 empty pending list, gave SIGNOFF PASS with 29 checks passed (runs/20,
 section 3), and every target that the project's own checks measure is met on
-the same routed block. The `--release` run was not made.
+the same routed block. `signoff run signoff/lovage_agc.toml --release` on the
+same block, from commit `4d92001`, gave SIGNOFF PASS with 30 checks passed,
+its recorded figures among them (runs/21, section 2). A clean checkout of
+`4d92001` rebuilt the block and its views equal to run 20's, byte for byte
+but for the GDS dates (runs/21, section 1).
 
 RTL was frozen at commit `590240a` and changed after freeze for the port
 paths and the clock gating (runs 16 and 18). The outline is the frozen one: a
@@ -65,9 +69,10 @@ skew (run 20), the power ratios, and the own checks for reset, scan shift,
 idle toggles, cell shares, floorplan, clock and routing, each with a fault in
 the sign-off configuration that shows it failing. CI builds the block at full
 size through detailed routing. The whole `signoff run --record` on run 20's
-block gave SIGNOFF PASS and wrote runs/signoff.csv.
+block gave SIGNOFF PASS and wrote runs/signoff.csv, and the `--release` run
+on it gave SIGNOFF PASS (runs/21).
 
-Open: the `--release` run, not made; the
+Open: the
 setup margin, 4.4 ps at sign-off, on the input paths of the sample ports into
 their registers, which the placer puts in the link channels and not at the
 pins, so that a register at the pin needs a pipeline stage that the RTL does
