@@ -221,6 +221,26 @@ $(VIEWS_DONE): | $(FINISH_DONE)
 	    --def $(BUILD_DIR)/finish/$(DESIGN).def --settings flow/settings.tcl
 	touch $@
 
+# Port setup, hold and clock-to-output of each Liberty view against the
+# routed block timed at the same corner and table point, one corner a session.
+LIBCMP_DIR := $(VIEWS_DIR)/compare
+
+.PHONY: liberty-compare
+liberty-compare: $(VIEWS_DONE)
+	rm -rf $(LIBCMP_DIR)
+	mkdir -p $(LIBCMP_DIR)
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    $(PYTHON) scripts/liberty_compare.py points --lib $(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
+	        --output $(LIBCMP_DIR)/$$corner.points.tsv || exit 1; \
+	    VIEW_CORNER=$$corner COMPARE_POINTS=$(LIBCMP_DIR)/$$corner.points.tsv COMPARE_BLOCK=$(LIBCMP_DIR)/$$corner.block.tsv \
+	        $(call layout_command,scripts/liberty_compare.tcl) > $(LIBCMP_DIR)/$$corner.log 2>&1 \
+	        || { tail -20 $(LIBCMP_DIR)/$$corner.log; exit 1; }; \
+	    $(PYTHON) scripts/liberty_compare.py judge --points $(LIBCMP_DIR)/$$corner.points.tsv \
+	        --block $(LIBCMP_DIR)/$$corner.block.tsv || status=1; \
+	done; \
+	exit $$status
+
 # Wiring, router rules and slack of the last routing stage. Misses fail unless
 # signoff/pending lists them.
 check_route: $(ECO_DONE)
