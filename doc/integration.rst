@@ -56,10 +56,13 @@ it nor ``constraints/``. The timing models keep the 5% derates in their setup
 and hold values and leave them out of their clock-to-output and insertion
 delays, which the top derates again. The model writer drops path exceptions
 given with ``-to`` or ``-through``, so the 625 ps bound on the raw resets is
-taken from the constraint file and not from the model. In run 15 the models
-agreed with the block's own timing within 0.03 ps on setup and hold and within
-1.75 ps on clock-to-output without derates, compared at one slew and load
-point. The models of runs 18 to 20 were not compared.
+taken from the constraint file and not from the model. ``make liberty-compare``
+timed every port arc of the three models of run 20 on the routed block at the
+same corner, one corner a session, at zero input and clock transition and no
+external load. The models agreed within 0.4 ps on setup, 0.01 ps on hold, and
+1.2 ps on late and 0.12 ps on early clock-to-output without derates (run 21's
+record, section 4). The reset ports' setup, which the 625 ps bound governs,
+was not compared. Other slews and loads were not compared.
 
 The sample buffers are abstract views of the kit. They are empty cells in the
 GDS, and their timing comes from a typical-only Liberty view.
@@ -412,8 +415,8 @@ The following were not checked for the chip.
   ``test_mode`` at 1, which no sign-off mode times.
 - Dynamic IR drop. Only the static drop was analysed.
 - Pattern generation and fault coverage of the scan chains.
-- The views of run 20 in a top. No top has read them, and their timing models
-  were not compared with the block's own timing.
+- The views of run 20 in a top. No top has read them. Their timing models
+  were compared with the block's own timing at one slew and load point only.
 
 The following figures rest on the typical-only view of the SRAM or on
 assumed inputs and are estimates.

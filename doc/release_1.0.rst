@@ -84,8 +84,9 @@ The following further limitations hold.
   engine count.
 - Two mutants of the general draw survive (runs 12, 18, 19 and 20). Neither can
   change a port or a register of the interface.
-- No top has read the views. Their timing models were compared with the
-  block's own timing on run 15's block, not on runs 18 to 20. The three SPEF files are one extraction, since
+- No top has read the views. Their timing models agree with the block's own
+  timing within 1.2 ps on every port arc at one slew and load point (run 21,
+  section 4); other points were not compared. The three SPEF files are one extraction, since
   the kit has one set of rules. The GDS holds fill cells and taps but no metal
   fill.
 

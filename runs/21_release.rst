@@ -105,3 +105,39 @@ lack 411 built files of over 1 MB, beyond those the faults name.
 of section 1 at 16:07, once the release run had ended. It found the block
 and views built, and runs ``signoff run --record`` and then every own check. Its
 result is not in this record yet.
+
+4. Liberty views against the block's timing
+===========================================
+
+``make liberty-compare THREADS=4`` (commit 9c23327) compared the Liberty views
+of run 20 with the routed block, one corner a session. For each port arc
+against a clock pin it reads the table value at zero input and clock
+transition and at the table's first load (no load beyond the port's own
+pin), and times the port on the routed block with the same libraries, SPEF
+and func constraints that wrote the view, at the same point. Setup is the
+capture edge less the start arrival and the slack, hold the start arrival
+less the slack, both without the clock uncertainty, which the top adds; the
+clock-to-output is the arrival at the port with the derates taken off, as
+the view leaves them out of its delays. The largest differences, Liberty
+less the block, are given in the following table, in ps.
+
+==============================  =====  ========  ========  =======
+Arcs                            Count  Slow      Typical   Fast
+==============================  =====  ========  ========  =======
+Setup                           388    +0.35     +0.38     +0.21
+Hold                            388    -0.01     -0.01     +0.01
+Clock to output, late           348    +1.16     +0.59     +0.50
+Clock to output, early          348    -0.12     -0.05     -0.03
+==============================  =====  ========  ========  =======
+
+The check passes with a bound of 3 ps at each corner. The three setup arcs of
+the raw resets (``rst_core_n`` against both clocks, ``rst_fabric_n`` against
+``clk_fabric``) were not compared: the SDC bounds those ports by a
+``set_max_delay`` of 625 ps with the clock latency ignored, which an arc
+cannot hold, and the top takes that bound from the SDC. The clock pins'
+insertion, pulse width and period arcs are not compared by this check;
+``make clock-arrivals`` reports the insertion. The check failed, as it should,
+on a copy of the typical view with one setup value of ``smp1_data[87]`` raised
+by 10 ps (+5.26 ps at the worst of its rise and fall, over the bound), and on a
+block table that lacked most arcs. Other slews and loads of the tables were
+not compared.

@@ -100,7 +100,8 @@ and slow corners, by clock group and unit) and the own checks
 `check_floorplan`, `check_route`, `check_clock`, `reset-xcheck`,
 `scan-shift`, `idle-toggles`, `gated-share`, `slvt-share` and
 `power-ratios`. `make views` writes the hand-off views into
-`build/lovage_agc/views/`.
+`build/lovage_agc/views/`, and `make liberty-compare` compares the port arcs
+of their Liberty at each corner with the routed block's own timing.
 `build/` holds every result and can be a link to a cache folder.
 
 The project needs the installed sign-off command `signoff`, the ASAP7 platform
