@@ -27,7 +27,8 @@ RTL was frozen at commit `590240a` and changed after freeze for the port
 paths and the clock gating (runs 16 and 18). The outline is the frozen one: a
 core of 278.21 x 198.72 um in a die of 282.53 x 203.04 um (57,364 um2). The
 figures below come from run 20, the block that `make gds THREADS=8` builds
-from commit `2bf93bd` (later commits change only records and documents), and
+from commit `2bf93bd` (later commits add records, documents and the
+Liberty comparison, and leave the block as it was: runs/21, section 1), and
 name the check that made each. Timing figures rest on the typical-only SRAM
 view derated by 10% and are estimates.
 
