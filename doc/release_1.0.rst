@@ -66,8 +66,9 @@ The block is signed off: the whole sign-off run with ``--record`` on run 20's
 block gave SIGNOFF PASS with 29 checks passed (run 20, section 3), and
 ``signoff/pending`` is empty. ``signoff run --release`` on the same block,
 from commit 4d92001, gave SIGNOFF PASS with 30 checks passed (run 21,
-section 2), and a clean checkout of that commit rebuilt the block equal to
-run 20's (run 21, section 1).
+section 2). A clean checkout of that commit rebuilt the block equal to run
+20's, and ``make signoff`` there gave SIGNOFF PASS with the same recorded
+figures and passed every own check (run 21, sections 1 and 3).
 
 The routed insertion delay (375.3 ps), the port-register skew (26.3 ps at
 the fast corner against 31.25 ps) and sign-off's static drop (VSS 2.02%, VDD

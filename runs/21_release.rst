@@ -101,10 +101,63 @@ lack 411 built files of over 1 MB, beyond those the faults name.
 3. Recorded run from the clean checkout
 =======================================
 
-``make signoff THREADS=8 SIGNOFF_JOBS=12`` was started in the clean checkout
-of section 1 at 16:07, once the release run had ended. It found the block
-and views built, and runs ``signoff run --record`` and then every own check. Its
-result is not in this record yet.
+``make signoff THREADS=8 SIGNOFF_JOBS=12`` ran in the clean checkout of
+section 1 from 16:08, once the release run had ended. It found the block and
+views built by section 1, ran ``signoff run signoff/lovage_agc.toml -j 12
+--record`` (16:08 to 17:17) and then every own check. The sign-off run gave
+SIGNOFF PASS:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         (no lock folder beside the checkout; nothing was compared)
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 94 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 133 s
+   PASS  placement    4 of 4 items passed, 139 s
+   PASS  design       14 of 14 items passed, 161 s
+   PASS  grid         7 of 7 items passed, 251 s
+   PASS  crossings    5 of 5 items passed, 384 s
+   PASS  bench        16 of 16 items passed, 576 s
+   PASS  equiv        6 of 6 items passed, 581 s
+   PASS  coverage     3 of 3 items passed, 631 s
+   PASS  lvs          7 of 7 items passed, 994 s
+   PASS  macros       7 of 7 items passed, 1314 s
+   PASS  rtl          7 of 7 items passed, 1859 s
+   PASS  parasitics   3 of 3 items passed, 1880 s
+   PASS  electrical   13 of 13 items passed, 1880 s
+   PASS  slack        45 of 45 items passed, 1888 s
+   PASS  corners      11 of 11 items passed, 1890 s
+   PASS  gatesim      24 of 24 items passed, 2376 s
+   PASS  power        4 of 4 items passed, 2811 s
+   PASS  drc          3 of 3 items passed, 2826 s
+   PASS  mutants      2 of 2 items passed, 2943 s
+   PASS  ir           2 of 2 items passed, 3443 s
+   PASS  routing      6 of 6 items passed, 3938 s
+   PASS  exceptions   3 of 3 items passed, 4123 s
+   PASS  constrained  19 of 19 items passed, 4123 s
+   PASS  clocks       16 of 16 items passed, 4124 s
+   PASS  sdc          21 of 21 items passed, 4125 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 63 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lovage_agc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+The figures it wrote to runs/signoff.csv equal those of run 20 in every
+field, so the committed file is unchanged. The lock check, whose line is shortened here, had
+nothing to compare in the clean checkout, since the folder of locked files
+that it reads stands beside the project's own folder and not beside the
+checkout; the release run of section 2, in the project's own folder,
+compared them and passed. The own checks followed, from 17:17 to 17:18, and every one passed:
+check_floorplan, check_route (setup +5.7 ps, hold +11.1 ps), check_clock,
+reset-xcheck (three orders), scan-shift (44 chains, 610 shift cycles),
+idle-toggles (0 toggles), gated-share, slvt-share and power-ratios (idle
+15.5%, one link 44.2%). reset-xcheck, scan-shift and idle-toggles ran their
+benches again; power-ratios judged the power reports that section 1's run
+had made in the same checkout from the same block, which its rules found
+current. ``make signoff`` ended with status 0 at 17:18.
 
 4. Liberty views against the block's timing
 ===========================================

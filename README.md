@@ -21,7 +21,8 @@ the same routed block. `signoff run signoff/lovage_agc.toml --release` on the
 same block, from commit `4d92001`, gave SIGNOFF PASS with 30 checks passed,
 its recorded figures among them (runs/21, section 2). A clean checkout of
 `4d92001` rebuilt the block and its views equal to run 20's, byte for byte
-but for the GDS dates (runs/21, section 1).
+but for the GDS dates, and `make signoff` there gave SIGNOFF PASS with the
+same recorded figures and passed every own check (runs/21, sections 1 and 3).
 
 RTL was frozen at commit `590240a` and changed after freeze for the port
 paths and the clock gating (runs 16 and 18). The outline is the frozen one: a
