@@ -44,6 +44,7 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 19      Strap columns, clock trim      ECO, GDS        18.5      0.0          10.3      0           0      36,839
 20      Port-gate leaf buffers         ECO, GDS        5.7       0.0          11.1      0           0      36,823
 21      Clean rebuild, release run     ECO, GDS        5.7       0.0          11.1      0           0      36,823
+22      Measures of release 1.0        clock tree      n/a       n/a          -35.9     n/a         n/a    n/a
 ======  =============================  ==============  ========  ===========  ========  ==========  =====  ===============
 
 2. Records
@@ -92,3 +93,6 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
   the recorded whole sign-off run.
 - 21_release.rst: the block rebuilt from a clean checkout equal to run 20's,
   its own checks, and the release sign-off run.
+- 22_release_1_0_power_and_area.rst: release 1.0's sample-buffer power, the
+  accesses of one macro, the hold buffers by endpoint with their slack before
+  repair, and the front-end registers that keep a load-enable multiplexer.
