@@ -582,8 +582,10 @@ quadrant of the load. The gates of the RTL hang on the tap nets themselves
 and stand beside the tap buffer, each serving at most about 400 registers, and
 the tree builder builds only the leaf nets below them. A gate whose registers
 lie in two quadrants is copied into each, with the same enable. Each SRAM
-clock pin has a buffer of its own on the nearest tap, and the few registers on
-the free clock hang on one register leaf buffer at their tap. Each gate that a
+clock pin has a gate of the RTL of its own (section 7.6), which stands at the
+pin and hangs on the nearest tap net in the place of the buffer that release
+1.0 had there, and the few registers on the free clock hang on one register
+leaf buffer at their tap. Each gate that a
 sample port's strobe enables stands beside its registers and hangs on a leaf
 buffer of its own beside the tap buffer. Every branch
 below a tap is then balanced to the latest with delay buffers, which stand
@@ -596,9 +598,13 @@ Every register that need not run in idle sits behind a gate of the RTL that is
 closed while its unit has no work. Only the reset synchronizers with their
 two delay flops, the register request synchronizer, and each link's input
 registers, strobe spacing counter and overrun flag stay on the free clock,
-because they must see an event in any cycle. Behind a gate of the RTL the
-registers keep their load enables, and synthesis adds no second gate level
-(``set_clock_gating -not_behind_gates``).
+because they must see an event in any cycle. The registers that load on one
+condition form a group with a gate of its own, enabled by that condition, and
+they load at every edge that the gate passes, so they need no load-enable
+multiplexer. A group of fewer than 16 registers keeps its multiplexer behind
+the gate of a neighbouring stage, because a gate costs itself, a leaf buffer
+and about eight delay buffers, and saves one multiplexer a register. Synthesis
+adds no second gate level (``set_clock_gating -not_behind_gates``).
 
 7.2 Gates
 ---------
@@ -606,41 +612,69 @@ registers keep their load enables, and synthesis adds no second gate level
 The gates of one link are given in the following table, with their register
 counts from synthesis at E = 16. Cycle t counts from a strobe on
 ``smpL_valid`` in cycle 0, and a gate passes the clock edge at the end of
-every cycle in which its enable is 1.
+every cycle in which its enable is 1. The last column gives the registers
+that keep a load-enable multiplexer behind the gate.
 
-=================  ======================  =========  ===========================================  ===============================
-Unit               Gate                    Registers  Enable (registered flags)                    Open in idle
-=================  ======================  =========  ===========================================  ===============================
-``link_capture``   ``gen_slot_gate[k]``    4 x 128    ``sample_valid`` for slot k of a word        t1 of every fourth sample
-``link_capture``   ``u_gate_port``         95         ``sample_valid``, write, lag read and        t1, t9 to t12, and t2 of every
-                                                      replay flags, ``replay_read``                fourth sample
-``link_capture``   ``u_gate_lag``          124        lag return flags                             t12
-``link_capture``   ``u_gate_replay``       97         replay return flags                          never
-``link_detector``  ``u_gate_sample``       339        ``sample_valid``                             t1
-``link_detector``  ``u_gate_energy``       102        ``valid2``                                   t2
-``link_detector``  ``u_gate_power``        121        ``valid3``                                   t3
-``link_detector``  ``u_gate_schedule``     167        ``sample_valid``, stage flags, lag           t1 to t11
-                                                      schedule, operand and part flags
-``link_detector``  ``u_gate_product``      117        part, product and ``corr_valid`` flags       t4 to t12, and t13 of a
-                                                                                                   window's last sample
-``link_detector``  ``u_gate_window``       388        window end and detection flags               t4 to t7 and t13 to t17 of a
-                                                                                                   window's last sample
-``cfo_estimator``  ``u_gate_cordic``       176        ``corr_valid``, ``busy``, ``angle_valid``    t13 to t46 of a window's last
-                                                                                                   sample
-``link_agc``       ``u_gate_step``         91         step, code change and detection flags        t5 and t6, t7 and t8 after a
-                                                                                                   step, t17 of a window
-``link_agc``       ``u_gate_lock``         126        detection, angle and request flags           t17 and t46 of a window
-``link_agc``       ``u_table_gate``        192        table write                                  register writes
-``search_lane``    ``u_gate_sequencer``    14         request, record offer, abort strobe,         never
-                                                      aborted clear, own enable copy
-``search_lane``    ``u_gate_hold``         88         request, batch boundary                      never
-``search_lane``    engine (two), sum,      376, 376,  lane enable copies                           never
-                   replay, broadcast,      368, 384,
-                   control                 174, 310
-``derotator``      front, back             354, 206   lane enable copy                             never
-``peak_select``    batch, running          256, 255   sums arriving or a merge under way           never
-``peak_select``    slot                    249        end of a search to the record's handshake    never
-=================  ======================  =========  ===========================================  ===============================
+=================  ===========================  =========  ============================================  ===========
+Unit               Gate                         Registers  Enable (registered flags)                     Multiplexed
+=================  ===========================  =========  ============================================  ===========
+``link_capture``   ``gen_slot_gate[k]``         4 x 128    ``sample_valid`` for slot k of a word         0
+``link_capture``   ``u_gate_count``             16         ``sample_valid``                              0
+``link_capture``   ``u_gate_written``           16         ``ram_write``                                 0
+``link_capture``   ``u_gate_port``              64         write, lag read and replay flags,             16
+                                                           ``replay_read``
+``link_capture``   ``gen_chain[c].u_gate_lag``  4 x 31     ``lag_returned`` of chain c                   0
+``link_capture``   ``u_gate_replay``            96         ``replay_returned``                           0
+``link_capture``   ``gen_chain[c].u_gate_ram``  SRAM       ``ram_enable`` of chain c                     n/a
+``link_detector``  ``u_gate_sample``            339        ``sample_valid``                              17
+``link_detector``  ``u_gate_energy``            102        ``valid2``                                    0
+``link_detector``  ``u_gate_power``             121        ``valid3``                                    0
+``link_detector``  ``u_gate_schedule``          21         stage flags and lag schedule                  4
+``link_detector``  ``u_gate_operand``           51         ``schedule_run``                              0
+``link_detector``  ``u_gate_parts``             99         ``operand_valid``                             0
+``link_detector``  ``u_gate_product``           51         ``parts_valid``                               0
+``link_detector``  ``u_gate_correlation``       64         ``product_valid``                             0
+``link_detector``  ``u_gate_window_power``      88         ``window4``                                   0
+``link_detector``  ``u_gate_ratio``             68         ``window6``                                   0
+``link_detector``  ``u_gate_window``            232        ``window5``, ``window7`` and detection flags  6
+``cfo_estimator``  ``u_gate_cordic``            76         ``corr_valid``, ``busy``, ``angle_valid``     0
+``cfo_estimator``  ``u_gate_rotate``            84         ``corr_valid``, ``add_phase``                 0
+``link_agc``       ``u_gate_step_flags``        25         ``step_valid``                                0
+``link_agc``       ``u_gate_code``              24         ``refresh``                                   0
+``link_agc``       ``u_gate_detect``            44         ``detect_valid``                              0
+``link_agc``       ``u_gate_search``            56         ``angle_valid``                               0
+``link_agc``       ``u_gate_step``              42         step, code change and detection flags         39
+``link_agc``       ``u_gate_lock``              26         detection, angle and request flags            25
+``link_agc``       ``u_table_gate``             192        table write                                   192
+``search_lane``    ``u_gate_sequencer``         14         request, record offer, abort strobe,          n/a
+                                                           aborted clear, own enable copy
+``search_lane``    ``u_gate_hold``              88         request, batch boundary                       n/a
+``search_lane``    engine (two), sum,           376, 376,  lane enable copies                            n/a
+                   replay, broadcast,           368, 384,
+                   control                      174, 310
+``derotator``      front, back                  354, 206   lane enable copy                              n/a
+``peak_select``    batch, running               256, 255   sums arriving or a merge under way            n/a
+``peak_select``    slot                         249        end of a search to the record's handshake     n/a
+=================  ===========================  =========  ============================================  ===========
+
+A gate of the front end opens for one cycle of each strobe, or of each
+window's last strobe, at the step of section 7.3 that loads its registers.
+``u_gate_window`` is the exception. It opens at ``window5``, ``window7`` and
+the detection steps, and its registers load again at the steps of the others,
+which changes nothing, because each is read only at the edge after its own
+step. The ratio registers read ``link_config`` and have a gate of their own,
+so that a register write in the window cannot reach a detection under way.
+``u_gate_cordic`` opens for the whole CORDIC (t13 to t46 of a window's last
+sample), because its sequencer and shifted operands load in every cycle of it.
+The gain table keeps its multiplexers. Each 6-bit entry loads on a write to
+its own index, and a gate an entry would cost 32 gates and some 250 delay
+buffers a link for 192 small multiplexers on a path that register writes alone
+use. The multiplexers that stay elsewhere belong to groups of fewer than 16
+registers (``lag_address``, ``replay_chain_held``, the set and clear flags of
+the lag schedule, the AGC's indexes and counters) or to the window-start
+registers of the detector, whose load condition compares the sample count.
+They come to 307 registers a link, 921 in the block, against 7,119 in the
+synthesized netlist of release 1.0 (run 22, section 5).
 
 ``reg_bus`` has two gates for the whole block: ``u_access_gate`` (151
 registers), open from the synchronized request until the acknowledge and the
@@ -670,8 +704,10 @@ Enable                         From                   Gates
 ``search_request``             ``link_agc``           Lane sequencer and hold
 ``record_offered``             ``peak_select``        Lane sequencer
 ``replay_read``                ``search_lane``        Capture port
-Step flags                     ``link_detector``      AGC step
-``corr_valid``                 ``link_detector``      CFO CORDIC
+Step flags                     ``link_detector``      AGC step and step flags
+Detection flags                ``link_detector``      AGC detect
+``corr_valid``                 ``link_detector``      CFO CORDIC and rotation
+``angle_valid``                ``cfo_estimator``      AGC search
 Detection and angle flags      Detector, CFO          AGC lock
 Lane enable copies             ``search_lane``        Derotator front and back
 Sums arriving                  ``search_lane``        Peak selector batch, running
@@ -833,6 +869,127 @@ A second gate level behind the front-end gates was not chosen. It would save
 at most about 0.6 mW of register clocks, but its latest branch would be a
 gate and a tree deeper, and every other branch would carry that much more
 delay in front of or behind its gate.
+
+7.6 Sample-buffer clocks
+------------------------
+
+The view of ``fakeram_256x128`` charges 1.345 pJ on every edge of its clock
+pin, whether the chip enable is high or not, and no energy to a read or a
+write. Clocked in every cycle, the twelve macros drew 53.2 mW in each
+workload of release 1.0, 97% of it at the clock pins (run 22, section 2, an
+estimate on the typical-only view), while the chip enable of a macro is high
+in 6.25% of the cycles of idle and about 12.5% of those of full load (a write
+every 80 cycles, a lag read every 20 and, while its chain is searched, a
+replay read every 16).
+
+Each macro therefore has a gate of the RTL, ``gen_chain[c].u_gate_ram``,
+enabled by the registered chip-enable flag ``ram_enable`` that drives its
+``ce_in``, forced on in reset and with ``scan_en`` on its test input. The gate
+passes exactly the edges at which the macro reads or writes. The read data
+holds between accesses, and the two registers that take it (``lag_value`` and
+``replay_data``) load only in the cycle after an access, so no register sees
+a change. The expected sample-buffer power at the typical corner is given in
+the following table, from the view's energies, the duty of run 22 and the
+leakage of 0.129 mW a macro. It is an estimate on the typical-only view.
+
+============  ==============  ==============
+Workload      Release 1.0     Gated
+============  ==============  ==============
+Idle          53.2 mW         4.8 mW
+One link      53.2 mW         5.9 mW
+Full load     53.3 mW         8.0 mW
+============  ==============  ==============
+
+The gate takes the place of the SRAM clock buffer of release 1.0. It stands
+at the macro's clock pin and hangs on the nearest tap net, so that it drives
+only the pin and adds no level, and its branch is balanced with the others
+(section 7.4). Its enable comes from a register of the link channel beside the
+macro, whose clock arrives with the other channel registers, and is timed to
+the gate's clock pin at the slow corner like every other enable.
+
+7.7 Insertion-delay budget of release 1.1
+-----------------------------------------
+
+Release 1.1 adds 12 macro gates and 15 front-end gates a link, 57 in all, each
+on a tap net. A gate's clock pin loads its tap net about as much as one
+register leaf, so the tap nets gain some 5 fF each. A stage gate serves fewer
+registers than the gate that it replaces, so its leaf tree is a level shallower
+or equal, and the branch balance pads it to the latest branch with delay
+buffers behind the gate, some eight a gate. The latest branch stays that of
+the sample-port gates, which release 1.1 does not change. The budget at the
+slow corner is given in the following table, against run 20's routed figures.
+
+======================================  ==============  ==============
+Level                                   Run 20, routed  Release 1.1
+======================================  ==============  ==============
+Trunk, three buffers                    92 ps           92 ps
+H-tree, two levels to the taps          77 ps           78 ps
+Tap net to the latest unpadded branch   11 ps           13 ps
+Latest unpadded branch below the tap    189 ps          189 ps
+Latest sink                             375 ps          at most 378 ps
+Limit                                   380 ps          380 ps
+======================================  ==============  ==============
+
+Skew stays limited to 60 ps over every clk_core sink, SRAM clock pins
+included. The sample-buffer branches are the only ones aimed at another
+target than the latest (section 7.8).
+
+7.8 Hold at the sample-buffer inputs
+------------------------------------
+
+Release 1.0 holds 17,869 hold buffers, 12.6% of its cells (run 22, section
+4). Of them, 6,668 serve the macro inputs, 9,762 the scan inputs of
+registers and 974 the data inputs of the sample-port registers. The macro
+asks 50 ps of hold at every corner (55 ps with the 10% derate of its
+typical-only view), and its clock arrived with or after that of the slot and
+port registers that launch its write data, address and enables, whose fastest
+clock-to-output with its wire is some 15 to 25 ps at the fast corner. Each
+``wd_in`` pin therefore took about four buffers of some 8 ps. Three fixes were
+considered.
+
+1. Launch the macro inputs from registers on the falling clock edge. This
+   gives half a cycle (312 ps) of hold, but leaves half a cycle of setup for
+   the write data, which crosses the channel, and the some 550 launching registers
+   of each link then need lockup latches or an order of their own in the scan
+   chains, and a shift-mode hold repair of their own.
+2. Clock each macro earlier than its launching registers. The macro gate's
+   branch is balanced to a target ``sram_lead`` below the latest branch,
+   inside the 60 ps skew limit. Every path into the macro gains that much
+   hold and loses that much setup, and the read data gains that much setup
+   and loses that much hold into ``lag_value`` and ``replay_data``, whose own
+   clock-to-output margin is large.
+3. Free the kit's hold cells (``HB1xp67`` to ``HB4xp67``) for the hold repair
+   alone. The dont-use list bars them (pattern ``*xp*``) because their slow
+   transitions would harm setup repair. Lifting the bar around each
+   ``repair_timing -hold`` alone lets one cell of 20 to 40 ps at the fast
+   corner take the place of several buffers, on the macro inputs and on the
+   scan inputs alike.
+
+Fixes 2 and 3 change no RTL and no scan order and are judged on placed and
+routed trials from run 20's placement. Fix 1 is not built. The release takes
+the macro lead of fix 2, with the hold cells of fix 3 for what hold remains,
+and aims at no more than 11,000 hold cells in the block. The macro paths keep
+their setup margin at the slow corner. The trials and the choice are recorded
+in the run records.
+
+7.9 Scan enable in shift mode
+-----------------------------
+
+The shift constraints time ``scan_en`` as an input of the shift clock, with
+the specification's budget of 2.5 ns for every port in shift, and hold only
+``test_mode`` by case analysis. Its tree is then timed at every scan-enable
+pin of a scan flop and every test input of a clock gate, for the last shift
+edge and for the capture edge after it, and the shift step of the flow
+repairs it for slew and capacitance before its hold repair. The functional
+constraints keep ``scan_en`` at 0.
+
+In shift mode both clock ports carry the tester clock, so the crossings
+between the two domains become paths of one clock source. The fabric tree is
+some 200 ps shorter than the core tree, and a capture edge on both domains at
+once would race from fabric to core registers. The crossings keep their
+functional exceptions in shift mode, and test patterns must capture one
+domain at a time across them, as is usual for asynchronous domains
+(integration notes, scan).
 
 8. Power and test
 =================
