@@ -16,8 +16,14 @@ set_clock_uncertainty -hold  8  [get_clocks clk_fabric]
 # ---------------------------------------------------------------------------
 # Test pins
 # ---------------------------------------------------------------------------
-# Shift holds every scan flop on its scan input and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed below as a clk_core input, so that its tree is
+# checked at the scan enable of every flop and the test input of every clock
+# gate, for the last shift edge and for the capture edge that follows it.
+# The crossings keep the exceptions of the common constraints in this mode.
+# Both clock ports carry the tester clock here, and the fabric tree is some
+# 200 ps shorter than the core tree, so a capture on both domains at once
+# would race from fabric to core registers. Patterns capture one domain at a
+# time across the crossings.
 
 # test_mode bypasses the reset synchronizers, so both resets come straight from
 # their ports and are timed as shift-clock inputs below.

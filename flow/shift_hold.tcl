@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# shift_hold.tcl  Hold repair in shift mode, then functional setup
+# shift_hold.tcl  Scan enable and hold repair in shift mode
 # ---------------------------------------------------------------------------
 
 proc functional_setup_slack {} {
@@ -13,10 +13,17 @@ set_mode shift
 read_sdc $sdc_shift
 set_propagated_clock [all_clocks]
 
+# Scan enable tree
+# Repair leaves the nets of a port under case analysis as they stand, and the
+# functional SDC holds scan_en at 0, so the tree that the stitch built is
+# repaired for slew and capacitance here, where the shift SDC times it.
+repair_design
+
 # Hold in both modes
 repair_timing -hold -hold_margin $hold_margin
 foreach corner $corners {
     puts [format "Shift hold slack at %s: %.1f ps" $corner [worst_slack -min -scene shift_$corner]]
+    report_checks -from [get_ports $scan_enable_port] -path_delay min_max -scenes shift_$corner -digits 1
 }
 set_mode func
 
