@@ -9,14 +9,19 @@
 # insertion delay. Here each branch loses the delay buffers that it has above
 # the latest unpadded branch, measured on the extracted wires.
 #
+# An SRAM branch keeps its lead of sram_lead ahead of the latest unpadded
+# register branch, as the clock-tree stage set it.
+#
 # Sourced by eco.tcl inside its incremental global route, with the routed
 # parasitics read. Sets ::trimmed_nets to the names of the nets that took over
 # a removed buffer's loads and must be routed again. A branch's buffers are
 # removed from its upstream end, so that each of those nets survives.
 
-# A branch keeps its padding while its mean stays within this many ps of the
-# latest unpadded branch.
-set trim_tolerance 2.0
+# A branch keeps its padding while its mean stays this many ps under the
+# latest unpadded branch. The route after the trim moved a padded branch up by
+# as much as 8 ps and put it 1.7 ps over the insertion limit, so a padded
+# branch now ends at least 4 ps under the latest unpadded one.
+set trim_tolerance -4.0
 
 # The loads of every tap net, each the root of one branch.
 proc trim_branch_roots {} {
@@ -109,8 +114,9 @@ proc clock_trim {} {
         }
         if {![llength $times]} continue
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        lappend branches [list $root $mean $buffers]
-        if {![llength $buffers]} { set target [expr {max($target, $mean)}] }
+        set lead [expr {[llength [lsearch -all $sinks */clk]] ? $::sram_lead : 0.0}]
+        lappend branches [list $root $mean $buffers $lead]
+        if {![llength $buffers] && $lead == 0} { set target [expr {max($target, $mean)}] }
     }
     if {$target < 0} { error "clock_trim: every branch carries delay buffers" }
 
@@ -118,10 +124,11 @@ proc clock_trim {} {
     set removed 0
     set latest_before -1e9
     foreach branch $branches {
-        lassign $branch root mean buffers
+        lassign $branch root mean buffers lead
         set latest_before [expr {max($latest_before, $mean)}]
         set count [llength $buffers]
-        if {!$count || $mean <= $target + $::trim_tolerance} continue
+        set aim   [expr {$target - $lead}]
+        if {!$count || $mean <= $aim + $::trim_tolerance} continue
         # The delay of one buffer of this branch, its own wires included
         set total 0.0
         foreach inst $buffers {
@@ -129,7 +136,7 @@ proc clock_trim {} {
             set total [expr {$total + [trim_mid_arrival $name/Y] - [trim_mid_arrival $name/A]}]
         }
         set step [expr {$total / $count}]
-        set trim [expr {min($count, int(ceil(($mean - $target - $::trim_tolerance) / $step)))}]
+        set trim [expr {min($count, int(ceil(($mean - $aim - $::trim_tolerance) / $step)))}]
         for {set index 0} {$index < $trim} {incr index} {
             lappend ::trimmed_nets [[trim_remove_buffer [lindex $buffers $index]] getName]
             incr removed

@@ -120,22 +120,23 @@ proc sink_mean {sinks axis} {
 # Sample buffer clock pins
 # ---------------------------------------------------------------------------
 # The tree builder would give the SRAMs a tree of their own, balanced apart
-# from the registers. Their clock pins leave the clock net here and are hung
-# on the taps once the tree stands.
+# from the registers. Each SRAM's clock gate leaves the clock net here and is
+# hung on a tap once the tree stands.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
-set core_net  [[$block findBTerm clk_core] getNet]
-set sram_pins {}
+set core_net   [[$block findBTerm clk_core] getNet]
+set sram_gates {}
 foreach macro $macros {
-    set pin [$macro findITerm clk]
-    if {[$pin getNet] eq $core_net} {
-        lappend sram_pins $pin
-        $pin disconnect
+    set gate [[[[$macro findITerm clk] getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm CLK] getNet] ne $core_net} {
+        error "[$macro getName]/clk is not driven by a clock gate on clk_core"
     }
+    lappend sram_gates [list $gate [$macro findITerm clk]]
+    [$gate findITerm CLK] disconnect
 }
-puts "Sample buffer clock pins taken off clk_core: [llength $sram_pins]"
+puts "Sample buffer gates taken off clk_core: [llength $sram_gates]"
 
 # ---------------------------------------------------------------------------
 # Register load
@@ -507,37 +508,43 @@ clock_tree_synthesis -clk_nets [concat $leaf_roots [list [$fabric getName]]] \
 # ---------------------------------------------------------------------------
 # Sample buffers at the taps
 # ---------------------------------------------------------------------------
-# An SRAM clock pin loads as much as some 50 register clock pins, so each one
-# gets a buffer of its own, hung on the nearest tap net and balanced below
-# with the other branches. Most registers beside the macros sit behind gates,
-# so the nearest register leaf on the free clock can lie far from a macro.
-set sram_roots {}
-set index 0
-foreach pin $sram_pins {
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set pin_x [expr {$pin_x / double($dbu)}]
-    set pin_y [expr {$pin_y / double($dbu)}]
+# An SRAM clock pin loads as much as some 50 register clock pins. Each SRAM's
+# gate stands at its clock pin and hangs on the nearest tap net, so that it
+# drives only the pin and adds no level, and its branch is balanced below
+# with the others. Most registers beside the macros sit behind gates, so the
+# nearest register leaf on the free clock can lie far from a macro. An ICGx1
+# there came out 15 to 30 ps later than the buffer that it replaced, so the
+# gate is sized up to the tree's own strength.
+proc pin_point {pin} {
+    lassign [$pin getAvgXY] found x y
+    list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
+}
+
+proc nearest_tap {x y} {
     set best ""
     set best_distance 1e9
-    foreach net $tap_nets {
-        lassign [inst_center [[[$block findNet $net] getFirstOutput] getInst]] tap_x tap_y
-        set distance [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}]
+    foreach net $::tap_nets {
+        lassign [inst_center [[[$::block findNet $net] getFirstOutput] getInst]] tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
             set best $net
         }
     }
-    set name clock_sram_buffer_$index
-    set net  clock_sram_$index
-    place_buffer $name $sram_buffer $pin_x $pin_y
-    connect_pin $best $name/A
-    make_net $net
-    connect_pin $net $name/Y
-    $pin connect [$block findNet $net]
+    return $best
+}
+
+set sram_master [[ord::get_db] findMaster $sram_gate]
+foreach entry $sram_gates {
+    lassign $entry gate pin
+    $gate swapMaster $sram_master
+    lassign [pin_point $pin] pin_x pin_y
+    place_at $gate $pin_x $pin_y
+    set tap  [nearest_tap $pin_x $pin_y]
+    set name [string map {\\ {}} [$gate getName]]
+    [$gate findITerm CLK] connect [$block findNet $tap]
     lappend tree_buffers $name
-    lappend sram_roots $name/A [$block findNet $net]
-    puts [format "%s/clk on %s below %s" [[$pin getInst] getName] $name $best]
-    incr index
+    puts [format "%s/clk behind %s below %s" [[$pin getInst] getName] $name $tap]
 }
 
 # ---------------------------------------------------------------------------
@@ -549,6 +556,17 @@ foreach pin $sram_pins {
 # delay buffers until its mean latency at the slow corner meets the latest.
 # A gate gets them behind it, so that they stop with the gate, because the
 # tap gates need some 900 of them in all.
+#
+# An SRAM branch aims sram_lead ahead of the others. The macro asks 50 ps of
+# hold, and in run 20 its clock reached it at the fast corner up to 45 ps
+# after the clock of the word registers that launch its write data, whose
+# clock-to-output with the inverter behind it is about 47 ps. With the SRAMs
+# balanced like every other sink, 6,702 of the 17,869 hold buffers of run 20
+# stood on the SRAM inputs. An SRAM clocked earlier gives each of those paths
+# that much hold, and its read data that much setup, at the cost of the same
+# setup on its inputs, which have over 100 ps to spare. The lead widens the
+# skew by as much, so it stays well under the 60 ps limit less the spread of
+# the register branches.
 proc branch_sinks {root_output} {
     set found {}
     set pending [list $root_output]
@@ -577,16 +595,23 @@ proc balance_branches {roots tolerance} {
     estimate_parasitics -placement
     set latencies [clock_sink_latencies clk_core slow]
     set means   {}
+    set leads   {}
     set outputs {}
     foreach {root output} $roots {
         dict set outputs $root $output
         set times {}
+        set lead  0.0
         foreach name [branch_sinks $output] {
-            foreach pin [list $name/CLK $name/clk] {
-                if {[dict exists $latencies $pin]} { lappend times [lindex [dict get $latencies $pin] 1] }
+            if {[dict exists $latencies $name/CLK]} { lappend times [lindex [dict get $latencies $name/CLK] 1] }
+            if {[dict exists $latencies $name/clk]} {
+                lappend times [lindex [dict get $latencies $name/clk] 1]
+                set lead $::sram_lead
             }
         }
-        if {[llength $times]} { dict set means $root [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] }
+        if {[llength $times]} {
+            dict set means $root [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            dict set leads $root $lead
+        }
     }
     # The delay of one buffer is measured on the branches of the last round.
     set steps {}
@@ -601,12 +626,14 @@ proc balance_branches {roots tolerance} {
     set branch_means $means
     set branch_added {}
     if {![info exists ::balance_target]} {
-        set ::balance_target [tcl::mathfunc::max {*}[dict values $means]]
+        set ::balance_target [tcl::mathfunc::max {*}[lmap {root mean} $means {
+            expr {[dict get $leads $root] > 0 ? [continue] : $mean}
+        }]]
     }
     set latest $::balance_target
     set added 0
     dict for {root mean} $means {
-        set missing [expr {$latest - $mean}]
+        set missing [expr {$latest - [dict get $leads $root] - $mean}]
         if {$missing < $tolerance} continue
         set count [expr {max(1, int(floor($missing / $delay_step)))}]
         dict set branch_added $root $count
@@ -623,11 +650,16 @@ proc balance_branches {roots tolerance} {
     }
     puts [format "Branch means %.1f to %.1f ps, target %.1f ps, %d delay buffers of %.1f ps added" \
         [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $latest $added $delay_step]
+    set sram_means [lmap {root mean} $means { expr {[dict get $leads $root] > 0 ? $mean : [continue]} }]
+    if {[llength $sram_means]} {
+        puts [format "SRAM branch means %.1f to %.1f ps, target %.1f ps" \
+            [tcl::mathfunc::min {*}$sram_means] [tcl::mathfunc::max {*}$sram_means] [expr {$latest - $::sram_lead}]]
+    }
     return $added
 }
 
 # {input pin, output net} of every branch root
-set roots $sram_roots
+set roots {}
 foreach net $leaf_roots {
     set driver [[$block findNet $net] getFirstOutput]
     lappend roots [[$driver getInst] getName]/A [$driver getNet]

@@ -137,7 +137,11 @@ set clock_rc_layer     M5
 set clock_max_skew     25
 set delay_buffer       BUFx2_ASAP7_75t_L
 set delay_step         20
-set sram_buffer        BUFx12f_ASAP7_75t_SL
+set sram_gate          ICGx3_ASAP7_75t_SL
+# SRAM branches are balanced this far ahead of the register branches, for
+# the macros' hold. At 40 the routed skew on run 20's placement came to
+# 59.9 ps.
+set sram_lead          30
 set balance_tolerance  8
 set balance_rounds     3
 set hold_margin        10

@@ -140,6 +140,7 @@ proc rtl_gate {name} {
 proc clock_group {name} {
     lassign [dict get $::clock_cells $name] domain kind gate
     if {$domain eq "fabric"} { return fabric_tree }
+    if {$kind eq "gate" && [string match *u_gate_ram.u_icg [plain $name]]} { return sram_gates }
     if {$kind eq "gate"} { return [expr {[rtl_gate $name] ? "rtl_gates" : "synthesized_gates"}] }
     set name [plain $name]
     foreach {pattern group} {
@@ -149,7 +150,6 @@ proc clock_group {name} {
         clock_gates_buffer_*  tap_leaf
         clock_port_buffer_*   tap_leaf
         clock_delay_buffer*   delay
-        clock_sram_buffer_*   sram_buffers
     } {
         if {[string match $pattern $name]} { return $group }
     }
@@ -394,7 +394,7 @@ set clock_rows {
     builder_ungated   "tree-builder buffers, ungated"
     builder_gated     "tree-builder buffers, behind gates"
     delay             "delay buffers"
-    sram_buffers      "SRAM clock buffers (estimate)"
+    sram_gates        "SRAM clock gates (estimate)"
     rtl_gates         "clock gates of the RTL"
     synthesized_gates "clock gates from synthesis"
     fabric_tree       "clk_fabric tree"
