@@ -13,7 +13,10 @@ The plan was reviewed against the requirements by reviewers who had no part in
 it. Each finding below was shown with a concrete failing case, and each changed
 the plan before any RTL was written. Findings R-1 to R-9 come from the first
 review, and R-10 to R-15 from a second one of the reset, crossing and result
-definitions.
+definitions. R-21 to R-23 come from a review of the clock structure of release
+1.1 (plan, sections 7.1 to 7.9): the sample-buffer gates, the gates by
+pipeline stage, the hold fix at the sample-buffer inputs and the scan enable
+in shift mode.
 
 2. Findings
 ===========
@@ -96,4 +99,17 @@ R-19   medium    The plan's idle figure priced a gated leaf-      The ratio is j
 R-20   medium    The plan evaluated the HOLD count after          The count is evaluated with the window's gain    The gain-latency assertion of every
                  detection, so the return to LISTEN would         steps, as the RTL does, and the plan says so     bench run
                  change the codes 19 cycles after the sample
+R-21   high      A table write to an entry that chain b uses      Each chain has a refresh flag of its own, and    make gain-table, a directed test
+                 reached ``gainL_code`` when another chain of     its code loads only on it, behind the code       that fails on release 1.0's AGC and
+                 the link stepped, because all four codes         gate. Release 1.0 had the same fault             passes on release 1.1's
+                 loaded on any refresh. The specification looks
+                 a code up only when its own index is set
+R-22   medium    The insertion budget of release 1.1 kept 1.7     Padded branches are trimmed to end 4 ps under    Insertion-delay and skew script on
+                 ps of margin, and 45 new gates on the tap nets   the latest unpadded branch, and the routed       the routed database of run 24
+                 could add 3 to 4 ps to every branch              insertion is judged, not the budget
+R-23   medium    The sample-buffer lead was aimed below the       The trim keeps the lead, the lead is judged at   Hold cells by endpoint and the
+                 latest branch, not below the launching           both corners on the routed database, and the     clock-arrival table of runs 23 and
+                 registers, shrinks at the fast corner, and the   macro inputs keep a share of the hold budget     24
+                 trim did not keep it, so the macro inputs
+                 would still need hold cells
 =====  ========  ===============================================  ===============================================  ======================================

@@ -640,10 +640,10 @@ Unit               Gate                         Registers  Enable (registered fl
 ``cfo_estimator``  ``u_gate_cordic``            76         ``corr_valid``, ``busy``, ``angle_valid``     0
 ``cfo_estimator``  ``u_gate_rotate``            84         ``corr_valid``, ``add_phase``                 0
 ``link_agc``       ``u_gate_step_flags``        25         ``step_valid``                                0
-``link_agc``       ``u_gate_code``              24         ``refresh``                                   0
+``link_agc``       ``u_gate_code``              24         ``refresh`` of the four chains                24
 ``link_agc``       ``u_gate_detect``            44         ``detect_valid``                              0
 ``link_agc``       ``u_gate_search``            56         ``angle_valid``                               0
-``link_agc``       ``u_gate_step``              42         step, code change and detection flags         39
+``link_agc``       ``u_gate_step``              45         step, code change and detection flags         39
 ``link_agc``       ``u_gate_lock``              26         detection, angle and request flags            25
 ``link_agc``       ``u_table_gate``             192        table write                                   192
 ``search_lane``    ``u_gate_sequencer``         14         request, record offer, abort strobe,          n/a
@@ -671,10 +671,12 @@ its own index, and a gate an entry would cost 32 gates and some 250 delay
 buffers a link for 192 small multiplexers on a path that register writes alone
 use. The multiplexers that stay elsewhere belong to groups of fewer than 16
 registers (``lag_address``, ``replay_chain_held``, the set and clear flags of
-the lag schedule, the AGC's indexes and counters) or to the window-start
-registers of the detector, whose load condition compares the sample count.
-They come to 307 registers a link, 921 in the block, against 7,119 in the
-synthesized netlist of release 1.0 (run 22, section 5).
+the lag schedule, the AGC's indexes, counters and the code of each chain) or
+to the window-start registers of the detector, whose load condition compares
+the sample count. The code of a chain loads only when its own index is set
+(section 2.3), so its six registers keep their multiplexer behind the code
+gate. They come to 331 registers a link, 993 in the block, against 7,119 in
+the synthesized netlist of release 1.0 (run 22, section 5).
 
 ``reg_bus`` has two gates for the whole block: ``u_access_gate`` (151
 registers), open from the synchronized request until the acknowledge and the

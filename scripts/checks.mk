@@ -11,9 +11,9 @@ CHECK_DIR     ?= build/checks
 CHECK_TIMEOUT ?= 900
 CHECK_THREADS ?= 2
 
-.PHONY: checks reset-xcheck scan-shift idle-toggles gated-share slvt-share
+.PHONY: checks reset-xcheck gain-table scan-shift idle-toggles gated-share slvt-share
 
-checks: reset-xcheck scan-shift idle-toggles gated-share slvt-share
+checks: reset-xcheck gain-table scan-shift idle-toggles gated-share slvt-share
 
 # ---------------------------------------------------------------------------
 # Four-state reset run
@@ -44,6 +44,31 @@ reset-xcheck:
 	    fi; \
 	done
 	@echo "reset-xcheck: PASS no unknown control output after any reset of $(XCHECK_RTL_DIR)"
+
+# ---------------------------------------------------------------------------
+# Gain-table write against idle chains
+# ---------------------------------------------------------------------------
+GAIN_TABLE_RTL_DIR ?= rtl
+GAIN_TABLE_DIR     ?= $(CHECK_DIR)/gain_table
+GAIN_TABLE_RTL      = $(sort $(wildcard $(GAIN_TABLE_RTL_DIR)/*_pkg.sv)) \
+                      $(filter-out %_pkg.sv,$(sort $(wildcard $(GAIN_TABLE_RTL_DIR)/*.sv)))
+
+gain-table:
+	rm -rf $(GAIN_TABLE_DIR)
+	mkdir -p $(GAIN_TABLE_DIR)
+	scripts/kit_cell_models.sh $(CHECK_DIR)/cells
+	printf '%s\n' $(GAIN_TABLE_RTL) $(CHECK_DIR)/cells/asap7_cells_L.v tests/fakeram_256x128.sv \
+	    tests/gain_table_tb.sv > $(GAIN_TABLE_DIR)/files.f
+	test -f $(GAIN_TABLE_RTL_DIR)/$(DESIGN).sv && test -f $(GAIN_TABLE_RTL_DIR)/link_agc.sv
+	timeout $(CHECK_TIMEOUT) $(call xcheck_sim_command,$(GAIN_TABLE_DIR)/files.f,gain_table_tb,) \
+	    > $(GAIN_TABLE_DIR)/run.log 2>&1; \
+	status=$$?; \
+	grep -E '^(NOTE|ERROR|GAIN)' $(GAIN_TABLE_DIR)/run.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^GAIN TABLE PASS' $(GAIN_TABLE_DIR)/run.log; then \
+	    echo "gain-table: FAIL exit $$status, see $(GAIN_TABLE_DIR)/run.log"; \
+	    exit 1; \
+	fi
+	@echo "gain-table: PASS idle chains keep their codes over table writes in $(GAIN_TABLE_RTL_DIR)"
 
 # ---------------------------------------------------------------------------
 # Scan shift through every chain of the routed netlist
