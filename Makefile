@@ -162,7 +162,7 @@ export PYTHON
 
 LAYOUT_LATE := flow/corners.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(SDC_FILES)
 
-CTS_HASH    := $(call chain_hash,$(PLACE_DETAIL_HASH),flow/cts.tcl flow/modes.tcl flow/shift_hold.tcl tools/clock_routing.tcl $(LAYOUT_LATE))
+CTS_HASH    := $(call chain_hash,$(PLACE_DETAIL_HASH),flow/cts.tcl flow/scan_order.tcl flow/hold_cells.tcl flow/modes.tcl flow/shift_hold.tcl tools/clock_routing.tcl $(LAYOUT_LATE))
 ROUTE_HASH  := $(call chain_hash,$(CTS_HASH),flow/route.tcl tools/route_checks.tcl $(LAYOUT_LATE))
 ECO_HASH    := $(call chain_hash,$(ROUTE_HASH),flow/eco.tcl flow/clock_trim.tcl flow/modes.tcl flow/shift_hold.tcl tools/route_checks.tcl $(LAYOUT_LATE))
 FINISH_HASH := $(call chain_hash,$(ECO_HASH),flow/finish.tcl scripts/stream_gds.py $(LAYOUT_LATE))

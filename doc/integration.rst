@@ -375,7 +375,8 @@ because leakage weighs more in the small idle figure there.
 =======
 
 The block has full scan with 44 chains, stitched by location after the first
-placement. No chain crosses a clock domain. The chains are given in the
+placement and reordered by clock arrival, within windows of 16 flops, once
+the clock tree stands. No chain crosses a clock domain. The chains are given in the
 following table, from the stitch table of run 20.
 
 =========  ==========  ==========  =======================================
@@ -393,9 +394,16 @@ the tester controls both resets through their ports.
 
 Some flops are stitched through their inverted output, and 11 of the 44
 chains deliver their data inverted at ``scan_out``. The order and polarity of
-every flop are in the stitch table that the flow writes
-(``build/lovage_agc/scan_stitch/scan_chains.tsv``), which the chip's pattern
-generation needs. The shift through all 44 chains was simulated on the routed
+every flop are in the chain table that the clock-tree stage writes
+(``build/lovage_agc/cts/scan_chains.tsv``), which the chip's pattern
+generation needs.
+
+The shift mode times ``scan_en`` as an input of the tester clock with a
+budget of 2.5 ns, at every scan-enable pin and every clock-gate test input.
+The crossings between the two domains keep their exceptions in that mode,
+and the fabric tree is some 200 ps shorter than the core tree, so a capture
+edge on both clock ports at once would race from fabric to core registers.
+Patterns must therefore capture one domain at a time across the crossings. The shift through all 44 chains was simulated on the routed
 netlist of run 20, and every chain shifted intact.
 
 7. Open items and estimates
@@ -412,7 +420,8 @@ The following were not checked for the chip.
 - DRC, LVS and timing with the block placed in a chip.
 - The coupling of chip wires over the block to its M7 wires.
 - The clock arrival in the shift mode, and capture cycles with
-  ``test_mode`` at 1, which no sign-off mode times.
+  ``test_mode`` at 1 and ``scan_en`` at 0, which no sign-off mode times
+  apart from the first capture edge after the shift.
 - Dynamic IR drop. Only the static drop was analysed.
 - Pattern generation and fault coverage of the scan chains.
 - The views of run 20 in a top. No top has read them. Their timing models

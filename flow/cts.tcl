@@ -699,9 +699,11 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
+source flow/scan_order.tcl
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+source flow/hold_cells.tcl
 repair_timing -hold -hold_margin $hold_margin
 
 # Shift mode is added after the functional repair, so that this repair times

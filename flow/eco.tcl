@@ -56,6 +56,7 @@ set before [cell_states]
 set eco_setup_margin 25.0
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
+source flow/hold_cells.tcl
 repair_timing -hold -hold_margin $hold_margin
 set repair_setup_margin $eco_setup_margin
 source flow/shift_hold.tcl

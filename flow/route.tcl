@@ -35,6 +35,7 @@ set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+source flow/hold_cells.tcl
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

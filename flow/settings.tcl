@@ -100,6 +100,13 @@ set scan_fanout        24
 set scan_buffer        BUFx12f_ASAP7_75t_L
 set scan_out_buffer    BUFx2_ASAP7_75t_L
 
+# Once the clock tree stands, each window of consecutive chain units is
+# reordered from the latest clock arrival to the earliest. Arrivals within
+# one step keep their stitched order.
+set scan_order_window  16
+set scan_order_corner  fast
+set scan_order_step    1
+
 # Scan flops come in LVT, the main flavour. Synthesis leaves most registers in
 # RVT, whose scan twin is about 30 ps slower from clock to QN and needs about
 # 12 ps more setup at the slow corner, on every path of the core.
@@ -112,6 +119,12 @@ set place_density      0.62
 set place_pad          1
 set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDFL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 set max_fanout         32
+# The kit's hold cells in RVT, with their delay in ps at a small load at the
+# fast and the slow corner (flow/hold_cells.tcl)
+set hold_cell_delays   {HB1xp67_ASAP7_75t_R 15 HB2xp67_ASAP7_75t_R 22 HB3xp67_ASAP7_75t_R 29 HB4xp67_ASAP7_75t_R 38}
+set hold_cell_slow     {HB1xp67_ASAP7_75t_R 28 HB2xp67_ASAP7_75t_R 42 HB3xp67_ASAP7_75t_R 58 HB4xp67_ASAP7_75t_R 75}
+set hold_cell_setup    20
+set hold_cell_spare    4
 set setup_margin       0
 
 # ---------------------------------------------------------------------------

@@ -73,8 +73,10 @@ gain-table:
 # ---------------------------------------------------------------------------
 # Scan shift through every chain of the routed netlist
 # ---------------------------------------------------------------------------
+# The clock-tree stage reorders the chains and writes the table that the
+# routed netlist follows.
 SCAN_NETLIST ?= $(BUILD_DIR)/finish/$(DESIGN).v
-SCAN_TABLE   ?= $(BUILD_DIR)/scan_stitch/scan_chains.tsv
+SCAN_TABLE   ?= $(BUILD_DIR)/cts/scan_chains.tsv
 SCAN_COUNT   ?= 44
 SCAN_DIR     ?= $(CHECK_DIR)/scan_shift
 
@@ -83,17 +85,23 @@ scan-shift:
 	rm -rf $(SCAN_DIR)
 	mkdir -p $(SCAN_DIR)
 	scripts/kit_cell_models.sh $(CHECK_DIR)/cells_shift 0.02
-	$(PYTHON) scripts/scan_chain_table.py --chains $(SCAN_TABLE) --netlist $(SCAN_NETLIST) \
-	    --count $(SCAN_COUNT) --output $(SCAN_DIR)/scan_chains.svh
 	printf '%s\n' $(CHECK_DIR)/cells_shift/asap7_cells_R.v $(CHECK_DIR)/cells_shift/asap7_cells_L.v \
 	    $(CHECK_DIR)/cells_shift/asap7_cells_SL.v tests/fakeram_256x128.sv $(SCAN_NETLIST) \
 	    +incdir+$(SCAN_DIR) tests/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	$(PYTHON) scripts/scan_chain_table.py --chains $(SCAN_TABLE) --netlist $(SCAN_NETLIST) \
+	    --count $(SCAN_COUNT) --output $(SCAN_DIR)/scan_chains.svh; \
+	table=$$?; \
+	test -s $(SCAN_DIR)/scan_chains.svh || { echo "scan-shift: FAIL no chain lengths from $(SCAN_TABLE)"; exit 1; }; \
 	timeout $(CHECK_TIMEOUT) $(call netlist_sim_command,$(SCAN_DIR)/files.f,scan_shift_tb,) \
 	    > $(SCAN_DIR)/run.log 2>&1; \
 	status=$$?; \
 	grep -E '^(chain|SCAN)|rror' $(SCAN_DIR)/run.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/run.log; then \
 	    echo "scan-shift: FAIL exit $$status, see $(SCAN_DIR)/run.log"; \
+	    exit 1; \
+	fi; \
+	if [ $$table -ne 0 ]; then \
+	    echo "scan-shift: FAIL $(SCAN_TABLE) does not follow the scan inputs of $(SCAN_NETLIST)"; \
 	    exit 1; \
 	fi
 	@echo "scan-shift: PASS every chain of $(SCAN_NETLIST) shifts intact"

@@ -79,10 +79,10 @@ says    = "res0_valid is x"
 
 [[fault]]
 name    = "scan_shift_input_tied"
-build   = "python3 tests/faults/scan_si_tied.py --netlist build/lovage_agc/finish/lovage_agc.v --chains build/lovage_agc/scan_stitch/scan_chains.tsv --output build/lovage_agc/finish/tied.v && mv build/lovage_agc/finish/tied.v build/lovage_agc/finish/lovage_agc.v"
+build   = "python3 tests/faults/scan_si_tied.py --netlist build/lovage_agc/finish/lovage_agc.v --chains build/lovage_agc/cts/scan_chains.tsv --output build/lovage_agc/finish/tied.v && mv build/lovage_agc/finish/tied.v build/lovage_agc/finish/lovage_agc.v"
 command = "make scan-shift"
 says    = "scan-shift: FAIL exit 1"
-needs   = ["build/lovage_agc/finish/lovage_agc.v", "build/lovage_agc/scan_stitch/scan_chains.tsv"]
+needs   = ["build/lovage_agc/finish/lovage_agc.v", "build/lovage_agc/cts/scan_chains.tsv"]
 
 # The clean and the planted run each build the whole bench, about 20 minutes
 # together, so this fault is planted only at a release.
