@@ -280,7 +280,7 @@ include scripts/power.mk
 # run. Every check runs even after a failure, and any failure fails the target.
 # The sign-off run writes its figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS   := check_floorplan check_route check_clock reset-xcheck scan-shift idle-toggles \
+OWN_CHECKS   := check_floorplan check_route check_clock reset-xcheck gain-table scan-shift idle-toggles \
                 gated-share slvt-share power-ratios
 
 signoff:
