@@ -380,8 +380,8 @@ cases in which the base is already old.
 4.4 Cell count as built
 -----------------------
 
-The standard cells of the routed netlist of run 20 are counted by unit in the
-following table, against the first size estimate of each unit at E = 16.
+The standard cells of the routed netlist of run 24 (release 1.1) are counted
+by unit in the following table, against the first size estimate of each unit at E = 16.
 ``scripts/cell_count_by_unit.py`` generates the table from the routed netlist
 and its DEF. A cell takes the unit of its instance name. A cell that synthesis
 or layout named on its own takes the unit of the nearest registers that it
@@ -394,65 +394,60 @@ the capture estimate included, so it has no estimate of its own.
 =======================  ========  ======  ======  ======  =======  =====  ============
 Unit                     Estimate  Link 0  Link 1  Link 2  Total    Ratio  Hold buffers
 =======================  ========  ======  ======  ======  =======  =====  ============
-sample_port                        837     993     840     2,670           1,418
-link_capture             1,500     6,228   6,224   6,302   18,754   4.17   8,147
-link_detector            2,000     10,682  10,938  10,427  32,047   5.34   2,163
-link_agc                 1,400     2,875   2,863   2,937   8,675    2.07   845
-cfo_estimator            1,000     1,542   1,549   1,551   4,642    1.55   183
-search_lane              2,120     6,045   5,713   5,937   17,695   2.78   2,079
-corr_engine (x16)        4,320     6,020   6,043   6,105   18,168   1.40   617
-derotator                3,000     4,843   4,738   4,873   14,454   1.61   732
-peak_select              2,500     6,501   6,472   6,402   19,375   2.58   1,417
+sample_port                        793     757     778     2,328           1,078
+link_capture             1,500     4,133   3,859   4,095   12,087   2.69   4,524
+link_detector            2,000     8,109   8,249   8,221   24,579   4.10   1,547
+link_agc                 1,400     2,804   2,761   2,707   8,272    1.97   663
+cfo_estimator            1,000     1,258   1,249   1,184   3,691    1.23   148
+search_lane              2,120     5,197   5,048   5,148   15,393   2.42   1,180
+corr_engine (x16)        4,320     6,026   5,975   5,998   17,999   1.39   235
+derotator                3,000     4,835   4,722   4,682   14,239   1.58   359
+peak_select              2,500     6,267   6,288   6,187   18,742   2.50   867
 
-Front end                5,900     22,164  22,567  22,057  66,788   3.77   12,756
-Search lane              11,940    23,409  22,966  23,317  69,692   1.95   4,845
-Link                     17,840    45,573  45,533  45,374  136,480  2.55   17,601
+Front end                5,900     17,097  16,875  16,985  50,957   2.88   7,960
+Search lane              11,940    22,325  22,033  22,015  66,373   1.85   2,641
+Link                     17,840    39,422  38,908  39,000  117,330  2.19   10,601
 
-reg_bus                  3,000                             2,743    0.91   261
-Resets (top level)                                         40              7
-Clock tree                                                 2,446           0
-Scan enable and outputs                                    626             0
+reg_bus                  3,000                             2,745    0.92   259
+Resets (top level)                                         44              8
+Clock tree                                                 2,414           0
+Scan enable and outputs                                    627             0
 Unattributed                                               0               0
 
-Standard cells           56,520                            142,335  2.52   17,869
+Standard cells           56,520                            123,160  2.18   10,868
 =======================  ========  ======  ======  ======  =======  =====  ============
 
 Besides these cells, the block holds 12 sample-buffer macros, 8,836 taps and
-end caps and 520,739 fill cells.
+end caps and 576,016 fill cells.
 
 Each link's front end (sample port, capture, detector, AGC and CFO estimator)
-comes to about 22,300 routed cells against the 5,900 of the estimate, and to
-about 16,500 in synthesis (the same script on the synthesized netlist of
-run 18), against about 13,900 in run 15. The difference lies in the registers
-behind the gates of the RTL (section 7.2). In run 15 synthesis inferred 1,058
-gates on the front-end registers, which took over their load enables. Synthesis
-now adds no gate behind a gate of the RTL, so every such register keeps its
-load enable as a multiplexer on its own output. A trace of the routed netlists
-finds that multiplexer in front of 7,605 of the 7,962 registers of capture,
-detector, AGC and CFO estimator in run 18, against 2,409 of 8,322 in run 15.
-The 363 sample-port registers load at every clock edge that reaches them and
-have none. The synthesized netlist of run 18 holds 100 clock gates, two of them
-inferred.
+comes to about 17,000 routed cells against the 5,900 of the estimate, and
+against about 22,300 in release 1.0 (run 20). In release 1.0 every register
+behind a gate of the RTL kept its load enable as a multiplexer on its own
+output, because one gate opened for the whole pipeline window of a strobe
+while each stage loaded in one cycle of it (7,147 of the 7,962 front-end
+registers on run 20's routed netlist, run 22). With a gate for each load
+condition (section 7.2) the synthesized netlist keeps that multiplexer in
+front of 1,036 registers. The 363 sample-port registers load at every clock
+edge that reaches them and have none.
 
-The detector is the largest front-end unit and carries most of the rise, with
-about 9,360 synthesized cells a link against 7,700 in run 15. It squares the
-samples of each chain in 6-bit partial products so that each step fits one
-1.6 GHz cycle, keeps four 29-bit window powers, and forms the lag-64 products
-and the detection ratio in pipelined multipliers, with 1,234 registers a link.
-The capture unit synthesizes to about 3,150 cells and has 835 registers, 512 of
-them in the four 128-bit word assemblers. Layout then adds about 2,800 hold
-buffers a link to it. Tracing them on the routed netlist of run 18 put 6,454
-of the unit's 8,077 on the paths into the write data and address pins of the
-sample buffers. They answer the hold time of the typical-only SRAM view, derated by
-10%, and their number is an estimate. The AGC keeps its 32-entry gain table in
-192 flops a link and comes to about twice its estimate, and the CFO estimator
-to about 1.6 times its own.
+The detector is the largest front-end unit, with about 8,200 routed cells a
+link. It squares the samples of each chain in 6-bit partial products so that
+each step fits one 1.6 GHz cycle, keeps four 29-bit window powers, and forms
+the lag-64 products and the detection ratio in pipelined multipliers, with
+1,236 registers a link. The capture unit has 835 registers a link, 512 of
+them in the four 128-bit word assemblers, and about 1,500 hold buffers a
+link, most of them on the write data of the sample buffers. They answer the
+hold time of the typical-only SRAM view, derated by 10%, and their number is
+an estimate. The AGC keeps its 32-entry gain table in 192 flops a link and
+comes to about twice its estimate.
 
 The planned size of the block is now the measured one at E = 16. The estimate
-gave about 56,500 synthesized cells at that value. Synthesis gives 114,012
-standard cells and the routed block 142,335 (run 20), of which 17,869 are hold
-buffers and 2,446 clock-tree cells, besides the twelve macros. E stays at 16, the
-lowest value of the accepted range.
+gave about 56,500 synthesized cells at that value. Synthesis gives 102,806
+standard cells and the routed block 123,160 (run 24), of which 10,868 are hold
+buffers and 2,414 clock-tree cells, besides the twelve macros. Release 1.0
+had 114,012, 142,335 and 17,869. E stays at 16, the lowest value of the
+accepted range.
 
 5. Memories
 ===========

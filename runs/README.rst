@@ -45,6 +45,7 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 20      Port-gate leaf buffers         ECO, GDS        5.7       0.0          11.1      0           0      36,823
 21      Clean rebuild, release run     ECO, GDS        5.7       0.0          11.1      0           0      36,823
 22      Measures of release 1.0        clock tree      n/a       n/a          -35.9     n/a         n/a    n/a
+23      Gated SRAMs, hold trials       ECO, GDS        23.6      0.0          12.0      1 edge      0      n/a
 ======  =============================  ==============  ========  ===========  ========  ==========  =====  ===============
 
 2. Records
@@ -96,3 +97,6 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 - 22_release_1_0_power_and_area.rst: release 1.0's sample-buffer power, the
   accesses of one macro, the hold buffers by endpoint with their slack before
   repair, and the front-end registers that keep a load-enable multiplexer.
+- 23_gated_buffers_and_hold_trials.rst: the sample-buffer gates, the gates by
+  pipeline stage and the trials of the hold fixes: macro lead, hold cells and
+  scan order by clock arrival.
