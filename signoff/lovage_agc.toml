@@ -55,6 +55,15 @@ from   = ["rst_core_n", "rst_fabric_n"]
 modes  = ["func"]
 reason = "raw resets reach only their synchronizers and the core-in-reset flag"
 
+# Shift mode times scan_en, so the data input of the flag's second stage is
+# live there too, and the raw core reset reaches it through the first stage.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_reg_bus.u_core_reset_flag.stage"]
+modes  = ["shift"]
+reason = "the core-in-reset flag is set asynchronously by rst_core_n and released through its own two fabric stages; in shift mode the second stage's data input is no longer held off by scan_en"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_bus.request", "u_reg_bus.acknowledge"]
