@@ -361,7 +361,7 @@ def read_report(run, path, annotated_min):
 # ---------------------------------------------------------------------------
 SECTIONS = ("clock network", "data by unit", "tool groups", "cell kinds", "gating by unit")
 CLOCK_ROWS = ("trunk buffers", "H-tree buffers", "tap leaf buffers", "tree-builder buffers, ungated",
-              "tree-builder buffers, behind gates", "delay buffers", "SRAM clock buffers (estimate)",
+              "tree-builder buffers, behind gates", "delay buffers", "SRAM clock cells (estimate)",
               "clock gates of the RTL", "clock gates from synthesis", "clk_fabric tree", "clock cells",
               "register clock pins, gated", "register clock pins, ungated", "register clock pins, clk_fabric",
               "clock total")
@@ -371,6 +371,11 @@ UNITS = tuple(f"link{link}.{unit}" for link in range(3)
 KINDS = ("register", "gate", "buffer", "logic", "macro", "physical", "all cells")
 TOOL_ROWS = ("sequential", "combinational", "clock", "macro", "pad", "total")
 LABEL_WIDTH = 34
+
+# Release 1.0 hung each SRAM clock pin on a buffer and release 1.1 on a gate,
+# and reports of both are read.
+LABELS = {"SRAM clock buffers (estimate)": "SRAM clock cells (estimate)",
+          "SRAM clock gates (estimate)": "SRAM clock cells (estimate)"}
 
 
 def read_groups(run, path, text):
@@ -390,7 +395,7 @@ def read_groups(run, path, text):
                 if label not in ("group", "unit", "kind"):
                     fail(f"{run}: cannot read the line '{line.strip()}' of {current} in {path}")
                 continue
-            sections[current][label] = values
+            sections[current][LABELS.get(label, label)] = values
         elif current and line.strip():
             current = None
     if not re.search(r"^power_groups: done$", text, re.MULTILINE):
