@@ -16,12 +16,13 @@ access point from a single instance. Its function, ports and registers are
 given in the Lovage-AGC Plan and the Lovage-AGC Interface Specification. This
 document gives what the chip needs to place, clock, power and test it.
 
-The figures below come from run 20 (the block that ``make gds THREADS=8``
-builds from commit 2bf93bd) unless another run is named. Its flow figures are
-setup +5.7 ps and hold +30.1 ps at the slow corner, setup +155.4 ps and hold
-+11.1 ps at the fast corner, shift-mode hold +11.1 ps, no router violation, a
-routed insertion delay of 375.3 ps and a skew of 40.7 ps. Sign-off's slack is
-+4.4 ps setup and +9.3 ps hold. Section 7 says what is still open.
+The figures below come from run 24, release 1.1 (the block that ``make gds
+THREADS=8`` builds from commit 2895628 and later ones), unless another run is
+named. Its flow figures are setup +23.6 ps and hold +29.6 ps at the slow
+corner, setup +152.3 ps and hold +12.0 ps at the fast corner, shift-mode hold
++12.0 ps, no router violation, a routed insertion delay of 362.7 ps and a skew
+of 49.6 ps. Sign-off's slack is +18.3 ps setup and +11.4 ps hold. Section 7
+says what is still open.
 
 The hand-off views are listed in the following table. ``make views`` writes
 them from the routed ECO database into ``build/lovage_agc/views/`` and then
@@ -48,7 +49,7 @@ Constraints       ``lovage_agc_func.sdc``,      Each mode as sign-off reads it, 
                                                 registers of the port budgets resolved
 ================  ============================  =============================================
 
-In run 20 the abstract check passed with 751 of 751 ports on their edges and
+In run 24 the abstract check passed with 751 of 751 ports on their edges and
 layers, obstructions on M1 to M7 only and 26 M7 straps for each supply. The
 constraint files name the register from which the port budgets count
 (section 3.3), so they need neither the sign-off command's helper that chose
@@ -57,11 +58,12 @@ and hold values and leave them out of their clock-to-output and insertion
 delays, which the top derates again. The model writer drops path exceptions
 given with ``-to`` or ``-through``, so the 625 ps bound on the raw resets is
 taken from the constraint file and not from the model. ``make liberty-compare``
-timed every port arc of the three models of run 20 on the routed block at the
-same corner, one corner a session, at zero input and clock transition and no
-external load. The models agreed within 0.4 ps on setup, 0.01 ps on hold, and
-1.2 ps on late and 0.12 ps on early clock-to-output without derates (run 21's
-record, section 4). The reset ports' setup, which the 625 ps bound governs,
+timed every port arc of the three models of run 20 (release 1.0) on its
+routed block at the same corner, one corner a session, at zero input and clock
+transition and no external load. The models agreed within 0.4 ps on setup,
+0.01 ps on hold, and 1.2 ps on late and 0.12 ps on early clock-to-output
+without derates (run 21's record, section 4). The comparison was not run on
+the views of release 1.1. The reset ports' setup, which the 625 ps bound governs,
 was not compared. Other slews and loads were not compared.
 
 The sample buffers are abstract views of the kit. They are empty cells in the
@@ -93,7 +95,7 @@ on M5 on the north and south edges, and each pin's exact shape is in the
 abstract. The bits of one port are not in order along the edge, and ports of
 different links interleave, because the pins were placed for the shortest
 wires inside the block. ``scripts/pin_map.py`` generates the table below from
-the routed DEF of run 20.
+the routed DEF of run 24.
 
 The signal pins are given in the following table by edge. From and To are the
 first and last pin of a port in um along its edge, y on the west and east edges
@@ -102,45 +104,45 @@ and x on the north and south edges of the 282.528 x 203.040 um die.
 =====  ================  ======  ====  =====  =======  =======
 Edge   Port              Dir     Pins  Layer  From     To
 =====  ================  ======  ====  =====  =======  =======
-West   smp0_data[95:0]   input   96    M4     1.068    121.452
-West   smp1_data[95:0]   input   96    M4     2.508    201.900
-West   smp2_data[95:0]   input   96    M4     3.180    197.292
-West   smp0_valid        input   1     M4     8.460    8.460
-West   gain0_code[23:0]  output  24    M4     75.372   128.940
-West   gain0_update      output  1     M4     78.828   78.828
-West   gain2_code[23:0]  output  24    M4     85.260   92.076
-West   gain1_code[23:0]  output  24    M4     93.900   101.964
-West   smp1_valid        input   1     M4     103.116  103.116
-West   gain1_update      output  1     M4     108.012  108.012
-West   gain2_update      output  1     M4     117.996  117.996
-West   smp2_valid        input   1     M4     178.668  178.668
+West   smp2_data[95:0]   input   96    M4     1.068    199.020
+West   smp1_data[95:0]   input   96    M4     1.932    201.900
+West   gain2_code[23:0]  output  24    M4     99.660   136.140
+West   gain0_code[23:0]  output  24    M4     108.492  118.284
+West   smp0_data[95:0]   input   96    M4     108.684  194.412
+West   gain1_code[23:0]  output  24    M4     112.812  173.196
+West   gain0_update      output  1     M4     119.244  119.244
+West   gain2_update      output  1     M4     170.508  170.508
+West   smp2_valid        input   1     M4     183.276  183.276
+West   gain1_update      output  1     M4     187.788  187.788
+West   smp0_valid        input   1     M4     191.244  191.244
+West   smp1_valid        input   1     M4     191.532  191.532
 North  scan_in[43:0]     input   44    M5     180.012  270.156
-North  scan_out[43:0]    output  44    M5     193.644  205.836
-North  ahb_hwdata[31:0]  input   32    M5     194.316  270.252
-North  ahb_hrdata[31:0]  output  32    M5     195.660  201.036
-North  ahb_hready        input   1     M5     201.516  201.516
-North  ahb_hsel          input   1     M5     201.804  201.804
-North  ahb_htrans[1:0]   input   2     M5     201.900  270.348
-North  ahb_hreadyout     output  1     M5     202.284  202.284
-North  ahb_hresp         output  1     M5     202.380  202.380
-North  ahb_hwrite        input   1     M5     202.572  202.572
-North  ahb_haddr[11:0]   input   12    M5     202.764  203.820
-North  ahb_hsize[2:0]    input   3     M5     203.916  204.108
-North  test_mode         input   1     M5     228.588  228.588
+North  scan_out[43:0]    output  44    M5     185.772  194.028
+North  ahb_hwdata[31:0]  input   32    M5     188.460  270.252
+North  ahb_hrdata[31:0]  output  32    M5     191.244  195.948
+North  ahb_hsize[2:0]    input   3     M5     196.620  197.100
+North  ahb_haddr[11:0]   input   12    M5     196.716  198.828
+North  ahb_hsel          input   1     M5     197.004  197.004
+North  ahb_htrans[1:0]   input   2     M5     197.196  270.348
+North  ahb_hready        input   1     M5     197.292  197.292
+North  ahb_hwrite        input   1     M5     197.676  197.676
+North  ahb_hresp         output  1     M5     200.556  200.556
+North  ahb_hreadyout     output  1     M5     200.652  200.652
+North  test_mode         input   1     M5     209.292  209.292
 North  scan_en           input   1     M5     239.148  239.148
 North  ahb_hprot[3:0]    input   4     M5     270.444  275.148
 North  ahb_hburst[2:0]   input   3     M5     275.244  275.436
 North  clk_fabric        input   1     M5     276.588  276.588
 North  rst_fabric_n      input   1     M5     276.684  276.684
-East   res0_data[63:0]   output  64    M4     2.508    107.244
-East   res2_data[63:0]   output  64    M4     63.468   89.580
-East   res2_valid        output  1     M4     80.268   80.268
-East   res2_ready        input   1     M4     81.036   81.036
-East   res0_ready        input   1     M4     100.908  100.908
-East   res0_valid        output  1     M4     101.484  101.484
-East   res1_data[63:0]   output  64    M4     107.436  161.100
-East   res1_ready        input   1     M4     121.164  121.164
-East   res1_valid        output  1     M4     127.020  127.020
+East   res0_data[63:0]   output  64    M4     1.932    103.116
+East   res0_valid        output  1     M4     82.284   82.284
+East   res0_ready        input   1     M4     92.940   92.940
+East   res1_data[63:0]   output  64    M4     100.044  187.788
+East   res2_data[63:0]   output  64    M4     104.364  150.252
+East   res1_valid        output  1     M4     143.052  143.052
+East   res1_ready        input   1     M4     143.916  143.916
+East   res2_ready        input   1     M4     151.980  151.980
+East   res2_valid        output  1     M4     152.652  152.652
 South  clk_core          input   1     M5     276.588  276.588
 South  rst_core_n        input   1     M5     276.684  276.684
 =====  ================  ======  ====  =====  =======  =======
@@ -182,40 +184,43 @@ strong as ``BUFx8_ASAP7_75t_R``, every other input by one as strong as
 
 The mean clock arrival at the registers is the delay that the chip's spine
 must balance against the rest of the chip. It was measured on the ECO
-database of run 20 with the finish SPEF and the functional SDC, one corner a
-session (``make clock-arrivals``), and is given in the following table. Each
-sink's arrival is taken midway between its early and late arrival under the
-5% derates of the constraints. The twelve SRAM clock pins are given apart.
+database of run 24 (release 1.1) with the finish SPEF and the functional SDC,
+one corner a session (``make clock-arrivals``), and is given in the following
+table. Each sink's arrival is taken midway between its early and late arrival
+under the 5% derates of the constraints. The twelve SRAM clock pins are given
+apart.
 
 ============  ======  ==========  ============  ==================
 Clock         Corner  Sinks       Mean arrival  Earliest, latest
 ============  ======  ==========  ============  ==================
-clk_core      slow    19,170      357.4 ps      334.6, 375.3 ps
-clk_core      fast    19,170      222.7 ps      213.1, 245.4 ps
-clk_fabric    slow    98          102.0 ps      100.4, 102.8 ps
-clk_fabric    fast    98          66.6 ps       64.1, 67.8 ps
-SRAM clocks   slow    12          364.1 ps      354.6, 374.4 ps
-SRAM clocks   fast    12          228.1 ps      223.0, 234.7 ps
+clk_core      slow    19,137      341.2 ps      321.4, 362.7 ps
+clk_core      fast    19,137      213.9 ps      202.7, 241.6 ps
+clk_fabric    slow    98          119.1 ps      118.2, 120.0 ps
+clk_fabric    fast    98          79.8 ps       77.4, 81.0 ps
+SRAM clocks   slow    12          321.1 ps      313.1, 328.7 ps
+SRAM clocks   fast    12          199.2 ps      191.5, 206.3 ps
 ============  ======  ==========  ============  ==================
 
-The spine must deliver ``clk_core`` so that 357.4 ps after the pin at the slow
-corner, and 222.7 ps at the fast one, lines up with the clock of the logic
+The spine must deliver ``clk_core`` so that 341.2 ps after the pin at the slow
+corner, and 213.9 ps at the fast one, lines up with the clock of the logic
 that exchanges data with the block. The port budgets count from the register
 whose arrival is nearest the mean (section 3.3). The constraint files of the
-views name ``gen_link[0].u_detector.real_parts[26]`` for ``clk_core``, at
-357.4 ps (slow) and 222.8 ps (fast), and ``u_reg_bus.state[2]`` for
-``clk_fabric``, at 102.1 ps and 66.5 ps.
+views name ``gen_link[0].u_detector.gen_chain[2].energy[5]`` for
+``clk_core``, at 341.1 ps (slow) and 213.9 ps (fast), and
+``u_reg_bus.held_wdata[20]`` for ``clk_fabric``, at 118.9 ps and 80.0 ps.
 
-The latest ``clk_core`` sink is a sample-port register of link 1
-(``gen_link[1].u_sample_port.port_data[63]``) at 375.3 ps, within the
-specification's insertion limit of 380 ps. The skew over all ``clk_core``
-sinks is 40.7 ps against 60 ps (run 20, ECO clock report, slow corner). The
-ECO stage trims the delay buffers of each branch on the routed wires
-(Lovage-AGC Plan, section 7.4). The sample-port registers are the latest at
-the fast corner too (245.4 ps), since their trees run on long wires that the
-fast corner speeds up less than the cells; sign-off's skew of the registers
-at the ports is 26.3 ps there, against 31.25 ps. The shift mode uses the same
-tree with every gate open, and its arrivals were not measured.
+The sample buffers are clocked ahead of the registers on purpose, by about
+20 ps at the slow corner and 15 ps at the fast one, which gives the hold of
+their inputs that much (Lovage-AGC Plan, section 7.8). The latest
+``clk_core`` sink is a sample-port register at 362.7 ps, within the
+specification's insertion limit of 380 ps, and the skew over all
+``clk_core`` sinks, SRAM clock pins included, is 49.6 ps against 60 ps (run
+24, ECO clock report, slow corner). The ECO stage trims the delay buffers of
+each branch on the routed wires (Lovage-AGC Plan, section 7.4). The
+sample-port registers are the latest at the fast corner too (241.6 ps),
+since their trees run on long wires that the fast corner speeds up less than
+the cells. The shift mode uses the same tree with every gate open, and its
+arrivals were not measured.
 
 3.3 Port budgets
 ----------------
@@ -311,7 +316,7 @@ core. They are 0.544 um wide and 10.8 um apart for each net, and VDD and VSS
 alternate 5.4 um apart. Below them the grid has M5 straps every 2.7 um, M6
 straps every 5.4 um and M1 and M2 rails, with M5 straps every 2.16 um over
 each SRAM. ``scripts/pin_map.py --supplies`` generates the table below from
-the routed DEF of run 20.
+the routed DEF of run 24.
 
 The supply pins are given in the following table, in um, for a die of 282.528 x
 203.040 um.
@@ -330,17 +335,17 @@ The block's static IR drop is analysed with the chip grid assumed to run
 horizontal M8 straps of each net every 43.2 um, VDD from y = 10.8 um and VSS
 from y = 32.4 um. The supply enters at the crossings of those straps with the
 block's M7 straps of the same net, which ``scripts/power_sources.py`` lists in
-``signoff/lovage_agc.sources.toml``. For the grid of run 20 the file holds 130
+``signoff/lovage_agc.sources.toml``. For the grid of run 24 the file holds 130
 feed points for VDD (26 straps at five heights) and 104 for VSS (26 straps at
 four heights). The chip grid must provide M8 straps and M7 to M8 vias at least
 at these crossings, or the analysis does not hold.
 
-The block's worst static drop on run 20 is 2.02% (14.1 mV) on VSS and 0.90%
-(6.3 mV) on VDD, with 2.0 mW for each active SRAM and all 130 VDD and 104 VSS
-feed points (sign-off ir; run 19 read 1.73% and 1.00%). The specification's
-2.5% a rail covers the whole path from the chip's supply to the cells, so the
-chip's grid from its bumps to these feed points may add at most 0.48% on VSS
-and 1.60% on VDD. On run 18
+The block's worst static drop on run 24 is 1.80% (12.6 mV) on VSS and 1.03%
+(7.2 mV) on VDD, at an H-tree buffer, with 2.0 mW for each active SRAM and all
+130 VDD and 104 VSS feed points (sign-off ir; run 20 read 2.02% and 0.90%).
+The specification's 2.5% a rail covers the whole path from the chip's supply
+to the cells, so the chip's grid from its bumps to these feed points may add
+at most 0.70% on VSS and 1.47% on VDD. On run 18
 the drop was 3.64% on VSS at an H-tree tap, where the tap buffer, the gates
 beside it and their delay buffers drew through the two nearest via stacks;
 the tree buffers now stand between the straps and the M5 pitch is halved.
@@ -349,50 +354,51 @@ the tree buffers now stand between the straps and the M5 pitch is halved.
 -----------------
 
 The power of the three workloads of the specification is given in the
-following table for run 20, as standard-cell power at the typical corner with
-the activity of the bench runs on the routed netlist. The idle run has three
-links listening to noise, the one-link run covers the first search of link 0,
-and the full-load run has three lanes searching. The twelve SRAMs draw about
-53.2 mW in every workload (runs 15, 19 and 20) and are left out of the ratios.
+following table for run 24, at the typical corner with the activity of the
+bench runs on the routed netlist. The idle run has three links listening to
+noise, the one-link run covers the first search of link 0, and the full-load
+run has three lanes searching. The twelve SRAMs are clocked only in the
+cycles that read or write them, and their figures rest on the typical-only
+view and are estimates. They are left out of the ratios.
 
-==========  ==============  ==================  =====
-Workload    Standard cells  Share of full load  Limit
-==========  ==============  ==================  =====
-Idle        9.11 mW         15.5%               18%
-One link    25.99 mW        44.2%               48%
-Full load   58.82 mW        100%
-==========  ==============  ==================  =====
+==========  ==============  ==================  =====  =====================
+Workload    Standard cells  Share of full load  Limit  SRAMs (estimate)
+==========  ==============  ==================  =====  =====================
+Idle        7.62 mW         13.5%               18%    4.81 mW
+One link    23.99 mW        42.6%               48%    5.89 mW
+Full load   56.33 mW        100%                       8.05 mW
+==========  ==============  ==================  =====  =====================
 
-Both ratios are met (``make power-ratios`` on run 20). On the routed block of
-run 15, before the front-end gates of the RTL, idle came to 30.1% and one link
-to 53.2% of full load, because the clock tree above the leaf gates kept
-running in idle. ``make power`` also reports each workload at the slow corner
-and by clock group and unit. At the slow corner (SS, 0.63 V, 100 C) idle is
-9.74 mW, one link 23.43 mW and full load 49.99 mW, which is 19.5% and 46.9%,
-because leakage weighs more in the small idle figure there.
+Both ratios are met (``make power-ratios`` on run 24). In release 1.0 (run
+20) the standard cells drew 9.11, 25.99 and 58.82 mW and the SRAMs about
+53.2 mW in every workload, since every SRAM was clocked in every cycle.
+``make power`` also reports each workload at the slow corner and by clock
+group and unit. At the slow corner (SS, 0.63 V, 100 C) idle is 8.43 mW, one
+link 21.74 mW and full load 47.99 mW, which is 17.6% and 45.3%, because
+leakage weighs more in the small idle figure there.
 
 6. Test
 =======
 
 The block has full scan with 44 chains, stitched by location after the first
 placement and reordered by clock arrival, within windows of 16 flops, once
-the clock tree stands. No chain crosses a clock domain. The chains are given in the
-following table, from the stitch table of run 20.
+the clock tree stands. No chain crosses a clock domain. The chains are given
+in the following table, from the chain table of run 24.
 
 =========  ==========  ==========  =======================================
 Chains     Clock       Flops each  Ports
 =========  ==========  ==========  =======================================
-0 to 42    clk_core    445 or 446  ``scan_in[42:0]``, ``scan_out[42:0]``
+0 to 42    clk_core    444 or 445  ``scan_in[42:0]``, ``scan_out[42:0]``
 43         clk_fabric  94          ``scan_in[43]``, ``scan_out[43]``
 =========  ==========  ==========  =======================================
 
-The chains hold 19,261 flops. Shift runs with ``scan_en`` and ``test_mode``
+The chains hold 19,228 flops. Shift runs with ``scan_en`` and ``test_mode``
 at 1 and the 100 MHz tester clock on both clock ports. Every clock gate takes
 ``scan_en`` on its test input, so shift clocks every flop. The reset
 synchronizers are left off the chains and are bypassed by ``test_mode``, so
 the tester controls both resets through their ports.
 
-Some flops are stitched through their inverted output, and 11 of the 44
+Some flops are stitched through their inverted output, and 42 of the 44
 chains deliver their data inverted at ``scan_out``. The order and polarity of
 every flop are in the chain table that the clock-tree stage writes
 (``build/lovage_agc/cts/scan_chains.tsv``), which the chip's pattern
@@ -404,7 +410,7 @@ The crossings between the two domains keep their exceptions in that mode,
 and the fabric tree is some 200 ps shorter than the core tree, so a capture
 edge on both clock ports at once would race from fabric to core registers.
 Patterns must therefore capture one domain at a time across the crossings. The shift through all 44 chains was simulated on the routed
-netlist of run 20, and every chain shifted intact.
+netlist of run 24, and every chain shifted intact.
 
 7. Open items and estimates
 ===========================
