@@ -430,8 +430,9 @@ The following were not checked for the chip.
   apart from the first capture edge after the shift.
 - Dynamic IR drop. Only the static drop was analysed.
 - Pattern generation and fault coverage of the scan chains.
-- The views of run 20 in a top. No top has read them. Their timing models
-  were compared with the block's own timing at one slew and load point only.
+- The views of run 24 in a top. No top has read them. The timing models of
+  release 1.0 were compared with that block's own timing at one slew and load
+  point only, and those of release 1.1 not at all.
 
 The following figures rest on the typical-only view of the SRAM or on
 assumed inputs and are estimates.
@@ -439,7 +440,7 @@ assumed inputs and are estimates.
 - Every timing path through an SRAM, and so the setup and hold figures of the
   block, since the view is derated by 10% at both corners.
 - The SRAM clock pin arrivals of section 3.2, whose loads come from that view.
-- The SRAM power of 53.2 mW and every power figure of section 5.3, which use
-  typical Liberty.
+- The SRAM power of section 5.3 (4.81 to 8.05 mW), and every power figure
+  there, which use typical Liberty.
 - The IR drop of section 5.2, which rests on 2.0 mW for each active SRAM and
   on the assumed chip grid.

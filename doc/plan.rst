@@ -929,7 +929,11 @@ Limit                                   380 ps          380 ps
 
 Skew stays limited to 60 ps over every clk_core sink, SRAM clock pins
 included. The sample-buffer branches are the only ones aimed at another
-target than the latest (section 7.8).
+target than the latest (section 7.8). Routed, run 24 reached 362.7 ps at a
+sample-port register and a skew of 49.6 ps, with the sample buffers the
+earliest sinks. Build 2 of run 23 had reached 381.7 ps at a padded branch
+that the route after the trim moved 8 ps later, so the trim now ends every
+padded branch at least 4 ps under the latest unpadded one.
 
 7.8 Hold at the sample-buffer inputs
 ------------------------------------
@@ -962,12 +966,28 @@ considered.
    corner take the place of several buffers, on the macro inputs and on the
    scan inputs alike.
 
-Fixes 2 and 3 change no RTL and no scan order and are judged on placed and
-routed trials from run 20's placement. Fix 1 is not built. The release takes
-the macro lead of fix 2, with the hold cells of fix 3 for what hold remains,
-and aims at no more than 11,000 hold cells in the block. The macro paths keep
-their setup margin at the slow corner. The trials and the choice are recorded
-in the run records.
+Fixes 2 and 3 change no RTL and are judged on placed and routed trials from
+run 20's placement (run 23). Fix 1 is not built. Freeing the hold cells to the
+repair as a whole cost setup on the sample-port input paths, where it placed
+cells of 65 to 100 ps at the slow corner, so the release takes the macro lead
+of fix 2 (30 ps at the slow corner) and puts the hold cells only on pins whose
+setup can pay for them: each scan input, and each macro input whose setup
+slack covers the cell's slow delay with 20 ps to spare. Before each hold
+repair, such a pin that misses the repair's margin gets the smallest cell that
+covers the miss with 4 ps to spare, and the repair finishes the rest.
+
+The scan inputs took 9,762 buffers in release 1.0, because a scan input takes
+its predecessor's QN directly and the chains are stitched by location before
+the clock tree exists. Once the tree stands and is balanced, each window of
+16 units of a chain is sorted from the latest clock arrival at the fast
+corner to the earliest, so that only the step into the next window can run
+from an early clock to a late one. Only the scan inputs are rewired, the
+synchronizer units stay whole and the chain ends stay in place, and the
+clock-tree stage writes the chain table that the routed netlist follows.
+
+Release 1.1 holds 10,868 hold buffers and hold cells, 3,603 of them on the
+macro inputs and 5,216 on scan inputs (run 24), against 17,869 in release
+1.0.
 
 7.9 Scan enable in shift mode
 -----------------------------
