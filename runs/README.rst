@@ -45,7 +45,8 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 20      Port-gate leaf buffers         ECO, GDS        5.7       0.0          11.1      0           0      36,823
 21      Clean rebuild, release run     ECO, GDS        5.7       0.0          11.1      0           0      36,823
 22      Measures of release 1.0        clock tree      n/a       n/a          -35.9     n/a         n/a    n/a
-23      Gated SRAMs, hold trials       ECO, GDS        23.6      0.0          12.0      1 edge      0      n/a
+23      Gated SRAMs, hold trials       ECO, GDS        23.6      0.0          12.0      1 edge      0      35,119
+24      Release 1.1, sign-off          ECO, GDS        23.6      0.0          12.0      1 edge      0      35,119
 ======  =============================  ==============  ========  ===========  ========  ==========  =====  ===============
 
 2. Records
@@ -100,3 +101,6 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 - 23_gated_buffers_and_hold_trials.rst: the sample-buffer gates, the gates by
   pipeline stage and the trials of the hold fixes: macro lead, hold cells and
   scan order by clock arrival.
+- 24_release_1_1.rst: release 1.1's block from a clean checkout, its
+  recorded sign-off run, the paths from scan_en in shift mode, its power
+  against release 1.0 and its own checks.

@@ -2,16 +2,16 @@ name,figure,value
 lovage_agc,bench_full_load_from_ns,9608
 lovage_agc,bench_full_load_to_ns,11022
 lovage_agc,bench_search_cycles,4402
-lovage_agc,cell_area_um2,19711.5
+lovage_agc,cell_area_um2,18007.9
 lovage_agc,core_area_um2,55285.5
 lovage_agc,die_area_um2,57364.5
 lovage_agc,excepted_endpoints,314
-lovage_agc,exceptions,14
-lovage_agc,hold_slack_ns,0.00929
+lovage_agc,exceptions,13
+lovage_agc,hold_slack_ns,0.011399
 lovage_agc,max_delays_ns,0.625
 lovage_agc,period_ns,0.625
-lovage_agc,power_mw,105.327
-lovage_agc,setup_slack_ns,0.004403
-lovage_agc,synth_cells,114012
-lovage_agc,timed_endpoints,81356
-lovage_agc,wire_length_um,963703
+lovage_agc,power_mw,55.9056
+lovage_agc,setup_slack_ns,0.018345
+lovage_agc,synth_cells,102794
+lovage_agc,timed_endpoints,100496
+lovage_agc,wire_length_um,884383

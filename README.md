@@ -1,4 +1,4 @@
-# Lovage-AGC
+# Lovage-AGC, release 1.1
 
 Lovage-AGC is the preamble AGC and timing pre-settler of a three-link Wi-Fi 7
 access point. For each of three radios it buffers four receive chains of
@@ -13,75 +13,95 @@ on a 400 MHz fabric clock.
 
 ![Routed lovage_agc](doc/images/routed.png)
 
-The block is signed off: the whole recorded sign-off run on run 20's block,
-`signoff run signoff/lovage_agc.toml --record` from commit `2bf93bd` with an
-empty pending list, gave SIGNOFF PASS with 29 checks passed (runs/20,
-section 3), and every target that the project's own checks measure is met on
-the same routed block. `signoff run signoff/lovage_agc.toml --release` on the
-same block, from commit `4d92001`, gave SIGNOFF PASS with 30 checks passed,
-its recorded figures among them (runs/21, section 2). A clean checkout of
-`4d92001` rebuilt the block and its views equal to run 20's, byte for byte
-but for the GDS dates, and `make signoff` there gave SIGNOFF PASS with the
-same recorded figures and passed every own check (runs/21, sections 1 and 3).
+This README describes release 1.1. Its figures come from run 24, the block
+that `make gds THREADS=8` builds from commit `c5874e2` (later commits
+add records and documents and leave the block as it was). Release 1.1 gates
+each sample buffer's clock to its accesses, gates the front-end registers by
+pipeline stage instead of keeping load-enable multiplexers, orders the scan
+chains by clock arrival, puts the kit's hold cells on scan and sample-buffer
+inputs, and times `scan_en` in shift mode (doc/release_1.1.rst). Release 1.0
+is the block of commit `2bf93bd`, with its release records at `e3fed4c`. It
+is rebuilt with `git checkout e3fed4c` and `make gds views THREADS=8`.
+
+Release 1.1 is signed off on the recorded run: the whole
+`signoff run signoff/lovage_agc.toml --record`, run by `make signoff` from a
+clean checkout of commit `c5874e2` with an empty pending list, gave SIGNOFF
+PASS with 29 checks passed (runs/24, section 2), and every own check passed
+on the same block. `signoff run --release` has not yet been run on release
+1.1; release 1.0's release run gave SIGNOFF PASS (runs/21).
 
 RTL was frozen at commit `590240a` and changed after freeze for the port
-paths and the clock gating (runs 16 and 18). The outline is the frozen one: a
-core of 278.21 x 198.72 um in a die of 282.53 x 203.04 um (57,364 um2). The
-figures below come from run 20, the block that `make gds THREADS=8` builds
-from commit `2bf93bd` (later commits add records, documents and the
-Liberty comparison, and leave the block as it was: runs/21, section 1), and
-name the check that made each. Timing figures rest on the typical-only SRAM
-view derated by 10% and are estimates.
+paths and the clock gating (runs 16 and 18) and for release 1.1 (runs 22 and
+23). The outline is the frozen one: a core of 278.21 x 198.72 um in a die of
+282.53 x 203.04 um (57,364 um2). Each figure below names the check that made
+it. Timing and power figures rest on the typical-only SRAM view, derated by
+10% for timing, and are estimates.
 
-| Target | Limit | Measured | Source |
-| --- | --- | --- | --- |
-| clk_core setup, slow corner | 0.625 ns | +4.4 ps at sign-off; +5.7 ps by the flow | run 20, sign-off slack |
-| Hold, both modes, all corners | 0 ps | +9.3 ps at sign-off; +11.1 ps by the flow | run 20, sign-off slack |
-| Router violations, global-route overflow | 0 | 0, 0 | run 20, check_route |
-| DRC | no error | passed (122 of 609 windows, as the command draws them) | run 20, sign-off drc |
-| Core insertion delay | at most 380 ps | 375.3 ps routed (a sample-port register of link 1) | run 20, check_clock |
-| Core clock skew | at most 60 ps | 40.7 ps routed | run 20, check_clock |
-| Port-register skew | 5% of the period (31.25 ps) | 26.3 ps at FF, 22.6 ps at TT, 22.3 ps at SS | run 20, sign-off clocks |
-| Search cycles, last sample to record | 5,400 | 4,402 | run 20, sign-off goals |
-| Gain code after triggering sample | 12 cycles | 8 cycles, asserted in every run | bench |
-| Engines per lane | 16 to 64 | 16 | run 01 |
-| Placed instances | about 80,000 | 142,335 standard cells routed (taps and fill excluded) | run 20, slvt-share |
-| Utilization, 1.4:1 core | 62% | 63.1% placed; die area goal met | run 20, check_floorplan, sign-off goals |
-| SLVT share of cells | at most 32% | 11.66% routed | run 20, slvt-share |
-| Flops behind clock gates | at least 92% | 99.85% routed | run 20, gated-share |
-| Engine and derotator input toggles, idle | 0 | 0 | run 19, idle-toggles (RTL unchanged since) |
-| Scan chains | at most 500 flops | 44 chains, at most 446, all shift intact on the routed netlist | run 20, scan-shift |
-| Idle power / full load (standard cells) | at most 18% | 15.5% (9.11 of 58.82 mW) | run 20, power-ratios |
-| One link / full load (standard cells) | at most 48% | 44.2% (25.99 of 58.82 mW) | run 20, power-ratios |
-| Mutants caught (general, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | run 20, sign-off mutants |
-| Line and branch coverage | 90% | 99.5% of lines, 99.5% of branches | run 20, sign-off coverage |
-| Static IR drop | 2.5% per rail | VSS 2.02% (14.1 mV), VDD 0.90%; feed points at an assumed chip grid | run 20, sign-off ir |
+| Target | Limit | Release 1.1 (run 24) | Release 1.0 (run 20) | Source |
+| --- | --- | --- | --- | --- |
+| clk_core setup, slow corner | 0.625 ns | +18.3 ps at sign-off; +23.6 ps by the flow | +4.4 ps; +5.7 ps | sign-off slack |
+| Hold, both modes, all corners | 0 ps | +11.4 ps at sign-off; +12.0 ps by the flow | +9.3 ps; +11.1 ps | sign-off slack |
+| Router violations, global-route overflow | 0 | 0, 1 track on 1 gcell edge | 0, 0 | check_route, route log |
+| DRC | no error | passed (122 of 609 windows, as the command draws them) | passed | sign-off drc |
+| Core insertion delay | at most 380 ps | 362.7 ps routed | 375.3 ps | check_clock |
+| Core clock skew, SRAM clock pins included | at most 60 ps | 49.6 ps routed | 40.7 ps | check_clock |
+| Port-register skew | 5% of the period (31.25 ps) | 30.9 ps at FF, 27.7 ps at TT, 25.6 ps at SS | 26.3 ps at FF | sign-off clocks |
+| Search cycles, last sample to record | 5,400 | 4,402 | 4,402 | sign-off goals |
+| Gain code after triggering sample | 12 cycles | 8 cycles, asserted in every run | 8 cycles | bench |
+| Engines per lane | 16 to 64 | 16 | 16 | run 01 |
+| Placed instances | about 80,000 | 123,160 standard cells routed (taps and fill excluded) | 142,335 | slvt-share |
+| Hold buffers and hold cells | 11,000 (release 1.1) | 10,868 | 17,869 | hold_buffer_endpoints.py |
+| Front-end registers with a load-enable multiplexer | 1,500 (release 1.1) | 1,036 | 7,147 | enable_mux_registers.py |
+| Utilization, 1.4:1 core | 62% | 61.2% placed; die area goal met | 63.1% | check_floorplan, sign-off goals |
+| SLVT share of cells | at most 32% | 12.39% routed | 11.66% | slvt-share |
+| Flops behind clock gates | at least 92% | 99.85% routed | 99.85% | gated-share |
+| Engine and derotator input toggles, idle | 0 | 0 | 0 | idle-toggles |
+| Scan chains | at most 500 flops | 44 chains, at most 445, all shift intact on the routed netlist | at most 446 | scan-shift |
+| Idle power / full load (standard cells) | at most 18% | 13.5% (7.62 of 56.33 mW) | 15.5% (9.11 of 58.82 mW) | power-ratios |
+| One link / full load (standard cells) | at most 48% | 42.6% (23.99 of 56.33 mW) | 44.2% (25.99 of 58.82 mW) | power-ratios |
+| Sample-buffer power, idle (estimate) | 10 mW (release 1.1) | 4.81 mW; 8.05 mW at full load | 53.23 mW | make power |
+| Mutants caught (general, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
+| Line and branch coverage | 90% | 99.5% of lines, 99.4% of branches | 99.5%, 99.5% | sign-off coverage |
+| Static IR drop | 2.5% per rail | VSS 1.80% (12.6 mV), VDD 1.03%; feed points at an assumed chip grid | VSS 2.02%, VDD 0.90% | sign-off ir |
 
 ## Status
 
-Closed: the specification (doc/), the RTL and its reference model, the
-self-checking testbench (twelve runs), placement, scan stitching and the scan
-shift of every chain on the routed netlist, routing with no overflow and no
-router violation, the routed ECO with the trim of the clock branches, GDS and
-the hand-off views (GDS, LEF, Liberty at the slow, typical and fast corners,
+Closed in release 1.1: the specification (doc/), the RTL and its reference
+model, the self-checking testbench (twelve runs, locked since release 1.0),
+placement, scan stitching with the chains reordered by clock arrival and the
+scan shift of every chain on the routed netlist, routing with no router
+violation, the routed ECO with the trim of the clock branches, GDS and the
+hand-off views (GDS, LEF, Liberty at the slow, typical and fast corners,
 netlists, SPEF, SDC by mode), the equivalence proof of the routed netlist
-against the RTL, one SDC per mode read alike by the flow and sign-off, the
-insertion delay and the static IR drop (runs 19 and 20), the port-register
-skew (run 20), the power ratios, and the own checks for reset, scan shift,
-idle toggles, cell shares, floorplan, clock and routing, each with a fault in
-the sign-off configuration that shows it failing. CI builds the block at full
-size through detailed routing. The whole `signoff run --record` on run 20's
-block gave SIGNOFF PASS and wrote runs/signoff.csv, and the `--release` run
-on it gave SIGNOFF PASS (runs/21).
+against the RTL, one SDC per mode read alike by the flow and sign-off, with
+`scan_en` timed in shift mode, and every target of the table above: the
+power ratios, the sample-buffer power, the cell and hold-buffer counts and
+the multiplexed front-end registers. The own checks for reset, gain-table
+lookup, scan shift, idle toggles, cell shares, floorplan, clock and routing
+pass on run 24's block, each but the gain-table check with a fault in the
+sign-off configuration that shows it failing.
 
-Open: the
-setup margin, 4.4 ps at sign-off, on the input paths of the sample ports into
-their registers, which the placer puts in the link channels and not at the
-pins, so that a register at the pin needs a pipeline stage that the RTL does
-not have (runs/19, section 4); the placed instance count, above the plan's
-80,000 at the lowest engine count; and the transition of `scan_en` itself,
-which neither mode times. Two mutants of the general draw survive; neither
-can change a port or a register of the interface (runs/18, section 4).
+The whole recorded sign-off run on run 24's block gave SIGNOFF PASS and wrote
+runs/signoff.csv (runs/24). Its first run had failed on the core reset's
+crossing into the core-in-reset flag in shift mode, which timing `scan_en`
+there exposed and which is now listed.
+
+Open: `signoff run --release` on release 1.1's block, which has not been run;
+the input paths of the sample ports into their registers, which the
+placer puts in the link channels and not at the pins, keep the block's
+smallest setup margin (+18.3 ps at sign-off), and a register at the pin
+needs a pipeline stage that the RTL does not have (runs/19, section 4); the
+port-register skew at the fast corner is 30.9 ps against 31.25 ps; the
+placed instance count is above the plan's 80,000 at the lowest engine count;
+global routing ends with one track of overflow on one gcell edge, which the
+detailed router clears; the macro inputs still carry a third of the hold
+buffers (runs/23, section 5); the reference model looks up every chain's gain
+code at each window end, where the plan and the RTL look it up only when the
+chain's index is set, a case that the locked testbench does not reach and
+`make gain-table` checks against the plan; test patterns must capture one
+clock domain at a time across the crossings. Two mutants of the general draw
+survive; neither can change a port or a register of the interface
+(runs/18, section 4). Release 1.0's record is in runs/20 and runs/21.
 
 ## Use
 
@@ -101,7 +121,8 @@ check. Other targets are `synth`, `floorplan`, `pdn`, `place`, `cts`,
 and slow corners, by clock group and unit) and the own checks
 `check_floorplan`, `check_route`, `check_clock`, `reset-xcheck`,
 `scan-shift`, `idle-toggles`, `gated-share`, `slvt-share` and
-`power-ratios`. `make views` writes the hand-off views into
+`power-ratios`, and `gain-table`, which checks that a gain-table write
+reaches a chain's code only at that chain's next index change. `make views` writes the hand-off views into
 `build/lovage_agc/views/`, and `make liberty-compare` compares the port arcs
 of their Liberty at each corner with the routed block's own timing.
 `build/` holds every result and can be a link to a cache folder.
@@ -124,5 +145,5 @@ steps each one runs are described in tools/README.rst.
 | scripts/ | Own checks and generators |
 | tools/ | Tool scripts, command lines and notes |
 | signoff/ | Sign-off configuration and locked limits |
-| doc/ | Plan, interface specification, design review, integration notes, release note |
+| doc/ | Plan, interface specification, design review, integration notes, release notes |
 | runs/ | Runs table and run records |
