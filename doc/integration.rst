@@ -415,10 +415,11 @@ netlist of run 24, and every chain shifted intact.
 7. Open items and estimates
 ===========================
 
-The whole sign-off run with ``--record`` on the block of run 20 gave
-SIGNOFF PASS (run 20's record, section 3), and ``signoff/pending`` is empty.
-The skew of the registers at the ports is 26.3 ps at the fast corner against
-31.25 ps. ``signoff run --release`` on the same block gave SIGNOFF PASS
+The whole sign-off run with ``--record`` on the block of run 24, from a
+clean checkout, gave SIGNOFF PASS (run 24's record, section 2), and
+``signoff/pending`` is empty. The skew of the registers at the ports is
+30.9 ps at the fast corner against 31.25 ps. ``signoff run --release`` has
+not been run on release 1.1. On release 1.0's block it gave SIGNOFF PASS
 (run 21's record, section 2).
 
 The following were not checked for the chip.
