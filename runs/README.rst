@@ -47,6 +47,7 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 22      Measures of release 1.0        clock tree      n/a       n/a          -35.9     n/a         n/a    n/a
 23      Gated SRAMs, hold trials       ECO, GDS        23.6      0.0          12.0      1 edge      0      35,119
 24      Release 1.1, sign-off          ECO, GDS        23.6      0.0          12.0      1 edge      0      35,119
+25      Release run of release 1.1     ECO, GDS        23.6      0.0          12.0      1 edge      0      35,119
 ======  =============================  ==============  ========  ===========  ========  ==========  =====  ===============
 
 2. Records
@@ -104,3 +105,6 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 - 24_release_1_1.rst: release 1.1's block from a clean checkout, its
   recorded sign-off run, the paths from scan_en in shift mode, its power
   against release 1.0 and its own checks.
+- 25_release_1_1_release_run.rst: the release sign-off run on release 1.1's
+  block, the own checks from a clean checkout, and the Liberty views compared
+  with the routed block.
