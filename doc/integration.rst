@@ -58,12 +58,11 @@ and hold values and leave them out of their clock-to-output and insertion
 delays, which the top derates again. The model writer drops path exceptions
 given with ``-to`` or ``-through``, so the 625 ps bound on the raw resets is
 taken from the constraint file and not from the model. ``make liberty-compare``
-timed every port arc of the three models of run 20 (release 1.0) on its
+timed every port arc of the three models of run 24 (release 1.1) on its
 routed block at the same corner, one corner a session, at zero input and clock
-transition and no external load. The models agreed within 0.4 ps on setup,
-0.01 ps on hold, and 1.2 ps on late and 0.12 ps on early clock-to-output
-without derates (run 21's record, section 4). The comparison was not run on
-the views of release 1.1. The reset ports' setup, which the 625 ps bound governs,
+transition and no external load. The models agreed within 0.44 ps on setup,
+0.01 ps on hold, and 1.18 ps on late and 0.12 ps on early clock-to-output
+without derates (run 25's record, section 4). The reset ports' setup, which the 625 ps bound governs,
 was not compared. Other slews and loads were not compared.
 
 The sample buffers are abstract views of the kit. They are empty cells in the
@@ -229,7 +228,7 @@ Every port budget counts from the clock arrival at the reference register of
 its clock at the same corner (section 3.2). An input budget is the time after
 that arrival by which the data must be at the pin, and an output budget is the
 time that the chip takes from the pin to its own register. The budgets of each
-mode are given in the following table, from ``constraints/`` of run 20.
+mode are given in the following table, from ``constraints/`` of run 24.
 
 ======================================================  =====  ==========  ========  ========
 Ports                                                   Mode   Clock       Input     Output
@@ -246,8 +245,12 @@ Every port of a domain, resets included                 shift  its own     2,500
 
 The minimum budget of every port is 0, so the chip's paths to and from the
 block must meet hold with no delay counted outside it. In the functional mode
-``scan_en`` and ``test_mode`` must be held at 0, and in the shift mode at 1.
-The constraints hold them at these values, so no transition of either is timed.
+``scan_en`` and ``test_mode`` must be held at 0, and in the shift mode
+``test_mode`` at 1. The functional constraints hold both at 0, so no
+transition of either is timed there. The shift constraints hold ``test_mode``
+at 1 and time ``scan_en`` as an input of the tester clock with the 2,500 ps
+budget of the table, at every scan-enable pin and clock-gate test input
+(section 6).
 The setup uncertainty is 20 ps on ``clk_core`` and 75 ps on ``clk_fabric``, and
 the hold uncertainty is 8 ps on both. In the shift mode both clock ports carry
 the 100 MHz tester clock. In the functional mode the resets are asynchronous
@@ -418,9 +421,8 @@ netlist of run 24, and every chain shifted intact.
 The whole sign-off run with ``--record`` on the block of run 24, from a
 clean checkout, gave SIGNOFF PASS (run 24's record, section 2), and
 ``signoff/pending`` is empty. The skew of the registers at the ports is
-30.9 ps at the fast corner against 31.25 ps. ``signoff run --release`` has
-not been run on release 1.1. On release 1.0's block it gave SIGNOFF PASS
-(run 21's record, section 2).
+30.9 ps at the fast corner against 31.25 ps. ``signoff run --release`` on
+the same block gave SIGNOFF PASS as well (run 25's record, section 2).
 
 The following were not checked for the chip.
 

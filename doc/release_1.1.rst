@@ -71,11 +71,15 @@ corner, and shift-mode hold +12.0 ps.
 3. Known limitations
 ====================
 
-Release 1.1 is signed off on the recorded run: the whole sign-off run with
-``--record`` on run 24's block, from a clean checkout of commit c5874e2,
-gave SIGNOFF PASS with 29 checks passed and ``signoff/pending`` empty (run
-24, section 2), and every own check passed on that block. ``signoff run
---release`` has not been run on release 1.1.
+Release 1.1 is signed off. The whole sign-off run with ``--record`` on run
+24's block, from a clean checkout of commit c5874e2, gave SIGNOFF PASS with
+29 checks passed and ``signoff/pending`` empty (run 24, section 2). The
+release run, ``signoff run signoff/lovage_agc.toml --release``, gave SIGNOFF
+PASS with 30 checks passed on the same block, its figures within their
+bounds of runs/signoff.csv and all nine planted faults caught (run 25,
+section 2). Every own check passed on the block that the clean checkout
+built (run 25, section 3), and the Liberty views match the routed block
+within 1.2 ps at every corner (run 25, section 4).
 
 The following limitations hold.
 

@@ -15,7 +15,8 @@ on a 400 MHz fabric clock.
 
 This README describes release 1.1. Its figures come from run 24, the block
 that `make gds THREADS=8` builds from commit `c5874e2` (later commits
-add records and documents and leave the block as it was). Release 1.1 gates
+add records and documents and leave the block as it was), and from run 25,
+the release run on that block. Release 1.1 gates
 each sample buffer's clock to its accesses, gates the front-end registers by
 pipeline stage instead of keeping load-enable multiplexers, orders the scan
 chains by clock arrival, puts the kit's hold cells on scan and sample-buffer
@@ -23,12 +24,16 @@ inputs, and times `scan_en` in shift mode (doc/release_1.1.rst). Release 1.0
 is the block of commit `2bf93bd`, with its release records at `e3fed4c`. It
 is rebuilt with `git checkout e3fed4c` and `make gds views THREADS=8`.
 
-Release 1.1 is signed off on the recorded run: the whole
+Release 1.1 is signed off. The whole
 `signoff run signoff/lovage_agc.toml --record`, run by `make signoff` from a
 clean checkout of commit `c5874e2` with an empty pending list, gave SIGNOFF
-PASS with 29 checks passed (runs/24, section 2), and every own check passed
-on the same block. `signoff run --release` has not yet been run on release
-1.1; release 1.0's release run gave SIGNOFF PASS (runs/21).
+PASS with 29 checks passed (runs/24, section 2). The release run,
+`signoff run signoff/lovage_agc.toml --release`, gave SIGNOFF PASS with 30
+checks passed on the same block, its 18 figures within their bounds of
+runs/signoff.csv and all nine planted faults caught (runs/25, section 2).
+Every own check passed on the block that the clean checkout built (runs/25,
+section 3), and the Liberty views match the routed block within 1.2 ps at
+every corner (runs/25, section 4).
 
 RTL was frozen at commit `590240a` and changed after freeze for the port
 paths and the clock gating (runs 16 and 18) and for release 1.1 (runs 22 and
@@ -84,10 +89,10 @@ sign-off configuration that shows it failing.
 The whole recorded sign-off run on run 24's block gave SIGNOFF PASS and wrote
 runs/signoff.csv (runs/24). Its first run had failed on the core reset's
 crossing into the core-in-reset flag in shift mode, which timing `scan_en`
-there exposed and which is now listed.
+there exposed and which is now listed. The release run on the same block
+gave SIGNOFF PASS (runs/25).
 
-Open: `signoff run --release` on release 1.1's block, which has not been run;
-the input paths of the sample ports into their registers, which the
+Open: the input paths of the sample ports into their registers, which the
 placer puts in the link channels and not at the pins, keep the block's
 smallest setup margin (+18.3 ps at sign-off), and a register at the pin
 needs a pipeline stage that the RTL does not have (runs/19, section 4); the
