@@ -157,7 +157,20 @@ Each view carries its own corner's delays: the clock-to-output of
 ``scan_out[40]`` is 478.7 ps in the typical view and 387.3 ps in the fast
 one, each within 0.6 ps of the block timed at that corner alone.
 
-5. Not run
+5. Release 1.0 rebuilt from its commit
+======================================
+
+Commit e3fed4c, the last commit of release 1.0, was cloned into an empty
+folder with no ``build/`` and an empty home folder, and built with ``make
+gds views THREADS=8`` from 05:51 to 06:06 (15 minutes). Its synthesized
+netlist, the ECO database, the final netlist, DEF and SPEF at both corners,
+and every view but the GDS (LEF, Liberty at three corners, SDC of both
+modes, both netlists) came out equal byte for byte to those of run 20's
+block. KLayout's ``LayoutDiff`` found the two GDS files equal (266 cells
+each); they differ in the dates of their cell records. Release 1.0 is
+therefore still built from its commit with the tools of this machine.
+
+6. Not run
 ==========
 
 - ``make ci`` was not run in this folder; CI's own runs are its record.
