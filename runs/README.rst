@@ -106,5 +106,5 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
   recorded sign-off run, the paths from scan_en in shift mode, its power
   against release 1.0 and its own checks.
 - 25_release_1_1_release_run.rst: the release sign-off run on release 1.1's
-  block, the own checks from a clean checkout, and the Liberty views compared
-  with the routed block.
+  block, the own checks from a clean checkout, the Liberty views compared
+  with the routed block, and release 1.0 rebuilt from its commit.

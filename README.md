@@ -22,7 +22,8 @@ pipeline stage instead of keeping load-enable multiplexers, orders the scan
 chains by clock arrival, puts the kit's hold cells on scan and sample-buffer
 inputs, and times `scan_en` in shift mode (doc/release_1.1.rst). Release 1.0
 is the block of commit `2bf93bd`, with its release records at `e3fed4c`. It
-is rebuilt with `git checkout e3fed4c` and `make gds views THREADS=8`.
+is rebuilt with `git checkout e3fed4c` and `make gds views THREADS=8`,
+which gave run 20's block again, byte for byte, in run 25.
 
 Release 1.1 is signed off. The whole
 `signoff run signoff/lovage_agc.toml --record`, run by `make signoff` from a
