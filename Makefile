@@ -273,6 +273,9 @@ include scripts/checks.mk
 
 include scripts/power.mk
 
+# Release 1.2: the ECO on the routed block
+include eco/eco.mk
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
