@@ -116,9 +116,11 @@ picture-routed: $(FINISH_DONE)
 PLACED_DEF     := $(BUILD_DIR)/place_detail/$(DESIGN).def
 PLACED_NETLIST := $(BUILD_DIR)/place_detail/$(DESIGN).v
 
+FLOORPLAN_CHAINS ?= $(BUILD_DIR)/scan_stitch/scan_chains.tsv
+
 check_floorplan: $(PLACE_DETAIL_DONE)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) \
-	    --settings flow/settings.tcl --chains $(BUILD_DIR)/scan_stitch/scan_chains.tsv
+	    --settings flow/settings.tcl --chains $(FLOORPLAN_CHAINS)
 
 # Constraints and taps of the placed design in every mode and corner. It fails
 # on an unconstrained endpoint or a constraint that matches nothing.
@@ -243,12 +245,16 @@ liberty-compare: $(VIEWS_DONE)
 
 # Wiring, router rules and slack of the last routing stage. Misses fail unless
 # signoff/pending lists them.
+ROUTE_LOG ?= $(BUILD_DIR)/eco/eco.log
+
 check_route: $(ECO_DONE)
-	$(PYTHON) scripts/check_route.py --log $(BUILD_DIR)/eco/eco.log --pending signoff/pending
+	$(PYTHON) scripts/check_route.py --log $(ROUTE_LOG) --pending signoff/pending $(ROUTE_LOG_FORMAT)
 
 # Insertion delay and skew of clk_core on the final routed database at the slow corner
+CLOCK_CHECK_DB ?= $(BUILD_DIR)/eco/$(DESIGN).odb
+
 check_clock: $(ECO_DONE)
-	CLOCK_REPORT_DB=$(BUILD_DIR)/eco/$(DESIGN).odb CLOCK_REPORT_FILE=$(BUILD_DIR)/eco/clock_check.rpt \
+	CLOCK_REPORT_DB=$(CLOCK_CHECK_DB) CLOCK_REPORT_FILE=$(BUILD_DIR)/eco/clock_check.rpt \
 	    $(call layout_command,scripts/clock_report.tcl)
 
 # Clock arrival at the sinks at the slow and fast corners, one corner a session,

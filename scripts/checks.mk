@@ -11,6 +11,11 @@ CHECK_DIR     ?= build/checks
 CHECK_TIMEOUT ?= 900
 CHECK_THREADS ?= 2
 
+# Sources under test. The ECO points these at its patched copies.
+CHECK_RTL_DIR   ?= rtl
+CHECK_BENCH_DIR ?= tb
+CHECK_MODEL_DIR ?= model
+
 .PHONY: checks reset-xcheck gain-table scan-shift idle-toggles gated-share slvt-share
 
 checks: reset-xcheck gain-table scan-shift idle-toggles gated-share slvt-share
@@ -19,7 +24,7 @@ checks: reset-xcheck gain-table scan-shift idle-toggles gated-share slvt-share
 # Four-state reset run
 # ---------------------------------------------------------------------------
 # Each order starts from unknown state and pulses the resets for 10 ns.
-XCHECK_RTL_DIR ?= rtl
+XCHECK_RTL_DIR ?= $(CHECK_RTL_DIR)
 XCHECK_DIR     ?= $(CHECK_DIR)/reset_xcheck
 XCHECK_ORDERS  := both,core,fabric core,fabric,both fabric,core,both
 XCHECK_RTL      = $(sort $(wildcard $(XCHECK_RTL_DIR)/*_pkg.sv)) \
@@ -48,7 +53,7 @@ reset-xcheck:
 # ---------------------------------------------------------------------------
 # Gain-table write against idle chains
 # ---------------------------------------------------------------------------
-GAIN_TABLE_RTL_DIR ?= rtl
+GAIN_TABLE_RTL_DIR ?= $(CHECK_RTL_DIR)
 GAIN_TABLE_DIR     ?= $(CHECK_DIR)/gain_table
 GAIN_TABLE_RTL      = $(sort $(wildcard $(GAIN_TABLE_RTL_DIR)/*_pkg.sv)) \
                       $(filter-out %_pkg.sv,$(sort $(wildcard $(GAIN_TABLE_RTL_DIR)/*.sv)))
@@ -114,13 +119,14 @@ scan-shift:
 # but not counted.
 TOGGLE_TEST  ?= idle
 TOGGLE_DIR   ?= $(CHECK_DIR)/idle_toggles
-TOGGLE_BENCH  = $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*_pkg.sv)) \
-                $(filter-out %_pkg.sv,$(sort $(wildcard tb/*.sv)))
-TOGGLE_RTL    = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOGGLE_BENCH  = $(sort $(wildcard $(CHECK_MODEL_DIR)/*.sv)) $(sort $(wildcard $(CHECK_BENCH_DIR)/*_pkg.sv)) \
+                $(filter-out %_pkg.sv,$(sort $(wildcard $(CHECK_BENCH_DIR)/*.sv)))
+TOGGLE_RTL    = $(sort $(wildcard $(CHECK_RTL_DIR)/*_pkg.sv)) \
+                $(filter-out %_pkg.sv,$(sort $(wildcard $(CHECK_RTL_DIR)/*.sv)))
 
 idle-toggles:
 	mkdir -p $(TOGGLE_DIR)
-	test -f tb/lovage_agc_tb.sv
+	test -f $(CHECK_BENCH_DIR)/lovage_agc_tb.sv
 	printf '%s\n' $(TOGGLE_RTL) $(TOGGLE_BENCH) tests/idle_toggles.vlt tests/idle_toggles_tb.sv \
 	    > $(TOGGLE_DIR)/files.f
 	timeout $(CHECK_TIMEOUT) verilator --binary --timing --trace -Wno-fatal -j $(CHECK_THREADS) --threads 1 \
@@ -135,7 +141,7 @@ idle-toggles:
 	    echo "idle-toggles: FAIL the $(TOGGLE_TEST) run did not pass, see $(TOGGLE_DIR)/$(TOGGLE_TEST).log"; \
 	    exit 1; \
 	fi
-	$(PYTHON) scripts/idle_toggles.py --vcd $(TOGGLE_DIR)/$(TOGGLE_TEST).vcd --rtl rtl --marker configured \
+	$(PYTHON) scripts/idle_toggles.py --vcd $(TOGGLE_DIR)/$(TOGGLE_TEST).vcd --rtl $(CHECK_RTL_DIR) --marker configured \
 	    --free-clock derotator.clk
 
 # ---------------------------------------------------------------------------
@@ -151,3 +157,68 @@ gated-share:
 
 slvt-share:
 	$(PYTHON) scripts/cell_shares.py --def $(SHARE_DEF) $(addprefix --lef ,$(SHARE_LEF)) --slvt-max 32
+
+# ---------------------------------------------------------------------------
+# Sample-pin registers beside their pins
+# ---------------------------------------------------------------------------
+# The distance runs from the pin shape to the nearest point of the register's
+# cell on the finished layout.
+PIN_DISTANCE_DEF   ?= $(BUILD_DIR)/finish/$(DESIGN).def
+PIN_DISTANCE_MAX   ?= 20
+PIN_DISTANCE_COUNT ?= 291
+
+.PHONY: pin-distance port-skew sample-setup
+
+pin-distance:
+	$(PYTHON) scripts/pin_distance.py --def $(PIN_DISTANCE_DEF) $(addprefix --lef ,$(SHARE_LEF)) \
+	    --count $(PIN_DISTANCE_COUNT) --max-um $(PIN_DISTANCE_MAX)
+
+# ---------------------------------------------------------------------------
+# Port-register skew at every corner
+# ---------------------------------------------------------------------------
+# PORT_SKEW_SPEF is the stem of each corner's parasitics. The kit has a single
+# set of extraction rules, so the typical corner reads the slow file, which is
+# the same as the fast one.
+PORT_SKEW_DB      ?= $(BUILD_DIR)/eco/$(DESIGN).odb
+PORT_SKEW_SPEF    ?= $(BUILD_DIR)/finish/$(DESIGN)
+PORT_SKEW_LIMIT   ?= 28
+PORT_SKEW_CORNERS := slow typical fast
+PORT_SKEW_DIR     ?= $(CHECK_DIR)/port_skew
+
+port-skew:
+	mkdir -p $(PORT_SKEW_DIR)
+	status=0; \
+	for corner in $(PORT_SKEW_CORNERS); do \
+	    spef=$(PORT_SKEW_SPEF)_$$(echo $$corner | sed 's/typical/slow/').spef; \
+	    PORT_SKEW_CORNER=$$corner PORT_SKEW_LIMIT=$(PORT_SKEW_LIMIT) PORT_SKEW_DB=$(PORT_SKEW_DB) \
+	        PORT_SKEW_SPEF=$$spef PORT_SKEW_CHAINS=$(SCAN_TABLE) PORT_SKEW_FILE=$(PORT_SKEW_DIR)/$$corner.rpt \
+	        timeout $(CHECK_TIMEOUT) $(call layout_command,scripts/port_skew.tcl) \
+	        > $(PORT_SKEW_DIR)/$$corner.log 2>&1; \
+	    result=$$?; \
+	    grep -E '^(corner|registers|skew_ps|result|port_skew:)' $(PORT_SKEW_DIR)/$$corner.log; \
+	    if [ $$result -ne 0 ]; then \
+	        echo "port-skew: FAIL at $$corner, see $(PORT_SKEW_DIR)/$$corner.log"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Setup slack from the sample pins
+# ---------------------------------------------------------------------------
+SAMPLE_SETUP_DB    ?= $(BUILD_DIR)/eco/$(DESIGN).odb
+SAMPLE_SETUP_SPEF  ?= $(BUILD_DIR)/finish/$(DESIGN)_slow.spef
+SAMPLE_SETUP_LIMIT ?= 100
+SAMPLE_SETUP_DIR   ?= $(CHECK_DIR)/sample_setup
+
+sample-setup:
+	mkdir -p $(SAMPLE_SETUP_DIR)
+	SAMPLE_SETUP_LIMIT=$(SAMPLE_SETUP_LIMIT) SAMPLE_SETUP_DB=$(SAMPLE_SETUP_DB) SAMPLE_SETUP_SPEF=$(SAMPLE_SETUP_SPEF) \
+	    SAMPLE_SETUP_FILE=$(SAMPLE_SETUP_DIR)/slow.rpt \
+	    timeout $(CHECK_TIMEOUT) $(call layout_command,scripts/sample_setup.tcl) > $(SAMPLE_SETUP_DIR)/slow.log 2>&1; \
+	status=$$?; \
+	grep -E '^(pins|worst_slack_ps|below_limit|  smp|result|sample_setup:)' $(SAMPLE_SETUP_DIR)/slow.log; \
+	if [ $$status -ne 0 ]; then \
+	    echo "sample-setup: FAIL see $(SAMPLE_SETUP_DIR)/slow.log"; \
+	    exit 1; \
+	fi

@@ -10,6 +10,11 @@ PYTHON        ?= python3
 CHECK_DIR     ?= build/checks
 POWER_TIMEOUT ?= 3000
 
+# Sources of the runs. The ECO points these at its patched copies.
+CHECK_RTL_DIR   ?= rtl
+CHECK_BENCH_DIR ?= tb
+CHECK_MODEL_DIR ?= model
+
 .PHONY: power-ratios power
 
 # ---------------------------------------------------------------------------
@@ -34,10 +39,10 @@ POWER_ANNOTATED_MIN := 95
 POWER_IDLE_SETTLE_NS ?= 2000
 POWER_IDLE_LENGTH_NS ?= 4000
 
-POWER_BENCH = $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*_pkg.sv)) tb/lovage_agc_tb.sv \
-              tests/power_trace_tb.sv
-POWER_RTL   = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-              $(sort $(wildcard tb/*_ASAP7_75t_*.sv)) tb/fakeram_256x128.sv
+POWER_BENCH = $(sort $(wildcard $(CHECK_MODEL_DIR)/*.sv)) $(sort $(wildcard $(CHECK_BENCH_DIR)/*_pkg.sv)) \
+              $(CHECK_BENCH_DIR)/lovage_agc_tb.sv tests/power_trace_tb.sv
+POWER_RTL   = $(sort $(wildcard $(CHECK_RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(CHECK_RTL_DIR)/*.sv))) \
+              $(sort $(wildcard $(CHECK_BENCH_DIR)/*_ASAP7_75t_*.sv)) $(CHECK_BENCH_DIR)/fakeram_256x128.sv
 POWER_CELLS = $(foreach flavour,R L SL,$(POWER_DIR)/cells/asap7_cells_$(flavour).v)
 
 # $(call power_parallel,COMMAND) runs COMMAND once for each run (as $$run)
@@ -77,8 +82,8 @@ $(POWER_ACTIVITY): $(POWER_DEF) $(POWER_SPEF) $(POWER_RTL) $(POWER_BENCH) $(POWE
 	    || { tail -5 $(POWER_DIR)/netlist/netlist.log; exit 1; }
 	scripts/kit_cell_models.sh $(POWER_DIR)/cells 0.02
 	printf '%s\n' $(POWER_RTL) $(POWER_BENCH) > $(POWER_DIR)/rtl/files.f
-	printf '%s\n' $(POWER_CELLS) tb/fakeram_256x128.sv $(POWER_DIR)/netlist/$(DESIGN).v \
-	    $(sort $(wildcard rtl/*_pkg.sv)) $(POWER_BENCH) > $(POWER_DIR)/netlist/files.f
+	printf '%s\n' $(POWER_CELLS) $(CHECK_BENCH_DIR)/fakeram_256x128.sv $(POWER_DIR)/netlist/$(DESIGN).v \
+	    $(sort $(wildcard $(CHECK_RTL_DIR)/*_pkg.sv)) $(POWER_BENCH) > $(POWER_DIR)/netlist/files.f
 
 	# Windows from the RTL runs
 	$(call power_parallel,timeout $(POWER_TIMEOUT) \
