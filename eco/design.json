@@ -62,7 +62,7 @@
       "+test=fabric_reset",
       "+test=both_reset +verilator+rand+reset+2 +verilator+seed+11",
       "+test=backpressure",
-      "+test=registers",
+      "+test=registers +then=table_write",
       "+test=engine_sweep",
       "+test=first_path",
       "+test=early_lock",
