@@ -15,6 +15,10 @@ its north edge. The processing behind the ports is defined in the Lovage-AGC
 Plan, section 2. Link L is 0, 1 or 2, and every per-link port exists three
 times.
 
+This specification covers releases 1.1 and 1.2. Release 1.2 adds a register
+stage at the sample pins (Lovage-AGC Plan, section 10), and the two releases
+differ only where a release is named.
+
 2. Ports
 ========
 
@@ -145,23 +149,38 @@ returned a snapshot of the register, which takes about 4 fabric cycles.
 -------------
 
 The core-clock latencies from the sample port are given in the following
-table. Each is counted from the cycle of the first event to the cycle of the
-second, and the latency of a record from its offer is given in section 2.4.
+table for both releases. Each is counted from the cycle of the first event to
+the cycle of the second, and the latency of a record from its offer is given
+in section 2.4.
 
-=============================================  ================================  ================
-From                                           To                                Cycles
-=============================================  ================================  ================
-Strobe of the sample that triggers a step      Changed code on ``gainL_code``    8
-Strobe of the last sample that a search uses   First cycle of ``resL_valid``     at most 5,400
+=============================================  ================================  =============  =============
+From                                           To                                Release 1.1    Release 1.2
+=============================================  ================================  =============  =============
+Strobe of the sample that triggers a step      Changed code on ``gainL_code``    8              9
+Strobe of the last sample that a search uses   First cycle of ``resL_valid``     at most 5,400  at most 5,400
 (sample B + 4E + 254)                          for its record
-=============================================  ================================  ================
+=============================================  ================================  =============  =============
 
-Samples and their strobe are registered at the block's input, in each link's
-sample port, and reach the capture logic one cycle later, which the gain
-latency includes. The input registers stand in the link's channel, beside
-the logic that reads them, and not at the pins. The search
-latency depends on the strobe spacing and on E (Lovage-AGC Plan, section 4.3),
-so only its bound is given.
+In release 1.1 samples and their strobe are registered at the block's input,
+in each link's sample port, and reach the capture logic one cycle later,
+which the gain latency includes. These input registers stand in the link's
+channel, beside the logic that reads them, and not at the pins.
+
+In release 1.2 every sample pin has a register of its own that stands at the
+pin, and the registers in the channel take the samples from it one cycle
+later. Samples reach the capture logic two cycles after their strobe, and
+every latency from the sample pins is one cycle longer than in release 1.1,
+the offer of a record included. The block behaves as release 1.1 does with
+the sample buses delayed by one cycle.
+
+The gain code stored with each sample (GAIN, Lovage-AGC Plan, section 2.1) is
+the code on ``gainL_code`` in the cycle of the strobe in release 1.1, and in
+the cycle after the strobe in release 1.2. Codes change only at a reset or at
+a fixed latency after a strobe, so both rules store the same code when
+strobes are at least 16 cycles apart.
+
+The search latency depends on the strobe spacing and on E (Lovage-AGC Plan,
+section 4.3), so only its bound is given.
 
 3. Register map
 ===============
@@ -279,9 +298,10 @@ The record of a search is laid out as in the following table.
 Bits       Field             Content
 =========  ================  ====================================================
 9:0        INDEX             Number of accepted strobes from the strobe of the
-                             start sample S, inclusive, to cycle t_v - 3,
-                             where t_v is the first cycle of ``resL_valid`` for
-                             this record; 1023 when larger, 0 when aborted
+                             start sample S, inclusive, to cycle t_v - 3 in
+                             release 1.1 or t_v - 4 in release 1.2, where t_v
+                             is the first cycle of ``resL_valid`` for this
+                             record. 1023 when larger, 0 when aborted
 25:10      CFO               CFO angle theta of the lock window, 1/65536 turn
 49:26      GAINS             Settled gain codes, chain c at bits 26+6c+5:26+6c
 52:50      RANK              Rank of the first path in the sorted list
@@ -292,8 +312,9 @@ Bits       Field             Content
 =========  ================  ====================================================
 
 INDEX tells the demodulator where the L-LTF starts. The start sample S is the
-INDEX-th strobe counted back from cycle t_v - 3. In an aborted record INDEX,
-RANK and METRIC are 0.
+INDEX-th strobe counted back from cycle t_v - 3 in release 1.1, and from cycle
+t_v - 4 in release 1.2, whose sample pins add one cycle before the count. In
+an aborted record INDEX, RANK and METRIC are 0.
 
 6. Resets
 =========
@@ -313,6 +334,13 @@ or together in any order.
 buffers' valid range, the searches and the result slots, and sets
 CORE_STATUS.RELOAD. The gain tables and all configuration therefore return to
 their defaults, and software must reload them after a core reset.
+
+In release 1.2 the core reset also clears the register at each ``smpL_valid``
+pin, so no strobe seen during a reset reaches the capture logic. The registers
+at the ``smpL_data`` pins load the bus in every cycle of a reset and hold
+undefined data until the first strobe, as the sample registers in the channel
+do in both releases. Every link is disabled after a core reset, so no strobe
+near the end of a reset is accepted in either release.
 
 BUS_STATUS.CORE_IN_RESET becomes 1 at most 3 fabric cycles after
 ``rst_core_n`` falls, and 0 between 3 and 5 fabric cycles after it rises, which

@@ -53,7 +53,8 @@ Bits       Field       Content
 31:20      I           In-phase sample
 19:8       Q           Quadrature sample
 7:2        GAIN        Gain code of the chain on ``gainL_code`` in the
-                       cycle of the strobe
+                       cycle of the strobe (release 1.1) or in the
+                       cycle after it (release 1.2, section 10.1)
 1          CLIP        1 when I or Q is -2048, -2047 or 2047
 0          (spare)     0
 =========  ==========  ================================================
@@ -358,6 +359,11 @@ new code at ``gainL_code``. The planned split is 1 input register, 3 for
 squares and window sums, 2 for the log power and the compare, 2 for the state
 machine and the table read and 1 output register, which leaves 3 cycles in
 reserve.
+
+Release 1.2 has 2 input registers, the pin stage at the west pins and the
+port stage beside the capture logic (section 10.1). Its planned split is
+therefore 2, 3, 2, 2 and 1 cycles, which leaves 2 in reserve. As built, the
+loop takes 8 cycles in release 1.1 and 9 in release 1.2 (section 10.3).
 
 4.3 Search schedule
 -------------------
@@ -1044,3 +1050,260 @@ the power ratios. ``make signoff`` rebuilds the block to GDS and runs the
 command and all of these scripts. Items that still miss stand in
 ``signoff/pending``.
 
+
+10. Release 1.2 sample-pin stage
+================================
+
+10.1 Stage
+----------
+
+Release 1.2 is a functional ECO on the routed block of release 1.1. Every
+sample pin (``smpL_data[95:0]`` and ``smpL_valid``, 97 a link and 291 in all)
+gets a register of a new pin stage, placed at the pin. The sample-port
+registers of release 1.1 become the second stage, the port stage, and stay
+where they are, beside their loads in the link channels. The RTL and scripts
+of release 1.1 are not changed, so that release 1.1 can still be built. The
+change to ``sample_port`` is a patch that the build applies to a copy of the
+sources.
+
+In release 1.1 the sample-port registers stand in the channels, those of
+link 2 at 138 to 191 um from the west edge (run 19, section 4), so the wire
+from each pin to its register is part of the input path. Sign-off's worst
+setup path of release 1.1 is such a path (``smp2_data[16]``, +18.3 ps), and
+the registers on port paths reach 30.9 ps from their mean clock arrival at
+the fast corner, against the specification's 31.25 ps (run 24, section 2).
+With a register at the pin, the wire to the channel moves into the path from
+the pin stage to the port stage. That path has the whole cycle, where the
+input path had the cycle less the input budget of 250 ps. The pin registers
+then become the registers on the sample port paths, and their clock branch is
+built for that purpose (section 10.5).
+
+The registers of one link are given in the following table.
+
+==============  ====  ====================================  ===============================  =======
+Register        Bits  Clock                                 Loads                            Reset
+==============  ====  ====================================  ===============================  =======
+``pin_valid``   1     Free clock, behind delay buffers      ``smpL_valid`` in every cycle    Cleared
+``pin_data``    96    Gate ``u_gate_pin``, enabled by the   ``smpL_data``                    None
+                      reset or ``smpL_valid``
+``port_valid``  1     Free clock                            ``pin_valid`` in every cycle     Cleared
+``port_data``   96    Gate ``u_gate_data``, enabled by the  ``pin_data``                     None
+                      reset or ``pin_valid``
+``port_gain``   24    Gate ``u_gate_data``                  ``gainL_code``                   None
+==============  ====  ====================================  ===============================  =======
+
+The reset is synchronous, as for every other register (section 3.2). The port
+stage takes the gain code in the cycle in which the strobe reaches it, one
+cycle after the strobe at the pin. The block therefore behaves exactly as
+release 1.1 does with the sample buses delayed by one core cycle, and the
+cycles t of sections 7.2 and 7.3 count from the strobe at the port stage.
+
+The GAIN field of a buffer entry (section 2.1) is the code on ``gainL_code``
+in the cycle after the strobe at the pin. A code changes only at a reset or
+9 cycles after a strobe. At the specified spacing of 16 cycles or more the
+rules of both releases therefore store the same code, and they can differ
+only for a strobe that sets OVERRUN.
+
+10.2 Reset
+----------
+
+The core reset clears ``pin_valid``, so no strobe seen during a reset reaches
+the port stage. The gate of ``pin_data`` is open in every reset cycle, as
+every gate is (section 3.2). ``pin_data`` therefore loads whatever the bus
+carries then, and holds data that the interface does not define until the
+first strobe, as the data registers of the port stage do in release 1.1. Only
+the port stage reads ``pin_data``.
+
+The equivalence with a delayed bus has one exception. A strobe in the last
+cycle of a reset would reach the port stage after the reset if the bus were
+only delayed, but ``pin_valid`` is cleared in that cycle. Every link is
+disabled after a core reset (LINK_CTRL.ENABLE is 0), so such a strobe is
+ignored in both releases.
+
+10.3 Latencies
+--------------
+
+The latencies at the ports are given in the following table for both
+releases. Each counts from the cycle of the first event at the pins.
+
+============================================  ============  ============  ======
+Latency in core cycles                        Release 1.1   Release 1.2   Limit
+============================================  ============  ============  ======
+Strobe of a triggering sample to the changed  8             9             12
+code on ``gainL_code``
+Last sample of a search to the first cycle    at most       at most       5,400
+of ``resL_valid``                             5,400         5,400
+Longest search of the workload run            4,402         4,403
+                                              (run 24)      (expected)
+============================================  ============  ============  ======
+
+Every latency from the sample pins grows by one cycle. The search bound of
+section 4.3 has about 200 cycles to spare at E = 64, so it holds with the
+extra cycle. The figure of 4,403 cycles is expected from release 1.1's 4,402
+and is replaced by the figure of the ECO's own bench run. The offer of a
+record moves one cycle later against the strobes in the same way, so INDEX
+counts the strobes up to cycle t_v - 4 instead of t_v - 3 (Lovage-AGC
+Interface Specification, section 5). The handshake at the result port is not
+changed.
+
+10.4 Placement
+--------------
+
+Each pin register is an SDFHx1 scan flop, which has only an inverted output,
+followed by an inverter that restores the true value. The flop stands in free
+sites within 20 um of its pin, in the west strip. The inverter drives the long
+wire to the port stage and stands about 22 um from the edge, so that it
+leaves the room near the pins to the flops. No cell of release 1.1 moves or is
+removed. The ECO places each new cell in the nearest free sites itself, with a
+free site on each side for the router's pin access, because the legalizer
+moved cells of release 1.1 by a site or two to make room.
+
+The sample pins form three clusters on the west edge. They are given in the
+following table from run 24's database.
+
+============  ==============  ====  ======  ======  ======
+Cluster       Edge (y)        Pins  Link 0  Link 1  Link 2
+============  ==============  ====  ======  ======  ======
+South-west    1 to 8 um       41    0       9       32
+Middle        79 to 144 um    102   72      23      7
+North         183 to 202 um   148   25      65      58
+============  ==============  ====  ======  ======  ======
+
+A flop takes 0.36 um2 (1.35 x 0.27 um) and its inverter 0.04 um2, about
+0.5 um2 a pin with padding. The west strip within 20 um of the edge has 90 to
+100 um2 free in every 10 um of edge (run 24's database, fill excluded). The
+densest pins are those of the north cluster, 147 of them at a pitch of
+0.096 um over 14 um, or about 105 pins in 10 um of edge, which need some
+53 um2 there. Their registers may also stand up to 20 um from the pin along
+the edge, which spreads the north cluster's 74 um2 over some 38 um of edge
+with about 350 um2 free. The hold buffers of the pin inputs (section 10.5)
+stand in the same strip and fit in the remaining space.
+
+10.5 Clock join
+---------------
+
+The pin registers of one link within one cluster share a clock gate, a copy
+of the RTL's single gate ``u_gate_pin`` with the same enable and ``scan_en``
+on its test input, and at most 24 registers a gate. This gives fifteen gates,
+three in the south-west cluster, five in the middle cluster and seven in the north
+cluster. Each gate has its own enable gate (strobe or reset) beside it, whose
+reset input comes from the reset tree's net that is nearest in depth and
+distance, because the last nets of the tree at the west edge arrive some
+700 ps into the cycle, too late for a gate's enable. Clock gates are proved as enables, so the
+copies are equivalent to the RTL. The gates of a cluster take the clock from
+a new buffer beside link 0's sample-buffer gates, near x = 42 um, which hang
+on the tap nets. The south-west and middle clusters take it from
+``clock_htree_2_0``, which serves the south half, beside the gates near
+y = 86 um. The north cluster takes it from ``clock_htree_2_1``, which serves
+the north half, beside the gates near y = 199 um. The three ``pin_valid``
+registers stand in the north cluster and hang on its buffer behind delay
+buffers, without a gate.
+
+The delay buffers stand ahead of each gate, not behind it as in section 7.1.
+The gate's enable comes straight from ``smpL_valid``, whose input budget of
+250 ps counts from the mean clock arrival, and for the gates of the
+south-west cluster it travels 180 to 190 um from the strobe pins at y = 183
+to 192 um. With the delay buffers ahead, the gate's clock pin arrives only the
+gate and its net before the registers, instead of the 100 to 200 ps of
+section 7.3. They run in every cycle, as the three ``pin_valid`` registers
+do. Of the 291 new flops, 288 sit behind gates.
+
+Sign-off holds every register on a port path within 31.25 ps (5% of the
+period) of the mean clock arrival of those registers at every corner. The
+ECO aims at 28 ps. The pin registers are aimed at the mean arrival of the
+other port registers (the gain, result and ready registers, about 270),
+which keeps the mean where it is. The figures of run 24's flow are given in
+the following table.
+
+==========================================  ==============  ==============
+Figure                                      Slow corner     Fast corner
+==========================================  ==============  ==============
+Other port registers, run 24                332 to 351 ps   207 to 226 ps
+Mean, the target of the pin registers       342 ps          214 ps
+Farthest other register from the mean       10 ps           12 ps
+Pin registers within 18 ps of the target    324 to 360 ps   196 to 232 ps
+Port-register target                        28 ps           28 ps
+Limit                                       31.25 ps        31.25 ps
+==========================================  ==============  ==============
+
+The pin registers are about half of the port registers (291 of about 560). If
+each lands within 18 ps of its target, the mean moves by at most 9 ps. A pin
+register is then at most 27 ps from the mean, and another port register at
+most 12 + 9 = 21 ps, both within the target of 28 ps.
+
+The tap nets reach link 0's sample-buffer gates at about 183 ps at the slow
+corner (92 ps of trunk, 78 ps of H-tree and 13 ps of tap net, section 7.7).
+A pin branch therefore has about 160 ps for its buffer, the wire to its
+cluster (some 110 um for the south-west cluster), its delay buffers, the gate
+and the gate's net. At the latest, 360 ps, the pin registers stay below
+the block's latest sink of 362.7 ps, and at the earliest, 324 ps, they stay
+after the sample buffers, the block's earliest sinks at about 313 ps (run 24).
+The insertion delay of at most 380 ps and the skew of at most 60 ps over all
+``clk_core`` sinks are therefore kept as before.
+
+A pin register's input has the cycle less the input budget and the
+uncertainty, 625 - 250 - 20 = 355 ps, for its setup time and a short wire.
+Its hold check has no such margin. The outside launches the sample at the
+mean arrival with no minimum delay, and the register is clocked at the mean,
+so each pin input needs the hold uncertainty of 8 ps, the flop's hold time
+and the derate of the register's clock path in hold buffers, which the ECO's
+repair adds. The path from the pin stage to the port stage keeps the wire
+and the hold buffers of release 1.1's sample inputs, and gains the 250 ps of
+input budget less the pin register's clock-to-output and inverter delays.
+
+10.6 Scan join
+--------------
+
+The 291 new scan flops are split in pin order into six segments, three of
+49 flops and three of 48. Each segment is spliced into a different
+``clk_core`` chain after a member flop in the west strip. The segment's first
+flop takes that member's scan output net, and the next member takes the
+segment's last QN.
+
+In run 24 the 43 core chains hold 445 flops each, one of them 444, so the
+six chains grow to at most 445 + 49 = 494 flops, against the specification's
+500. This uses most of the 10% spare of section 8, which set K. The spare
+cannot be kept, because the pins, and with them K = 44, are frozen, and the
+19,134 + 291 = 19,425 core flops over 43 chains average 452 flops.
+
+A flop stores its value inverted when its position on the chain is odd. A
+segment of 49 flops changes the parity of every later position on its
+chain, so the polarity of those flops and of the chain's scan output
+changes. The chain table of the ECO database gives the new order and
+polarity, which the scan shift run of release 1.2 must follow.
+
+10.7 ECO stage and sign-off
+---------------------------
+
+The ECO is a Tcl stage on the routed database of release 1.1, as the build
+makes it from the unchanged sources. It runs the following steps.
+
+1. Add the pin registers, their inverters, the reset and enable gates and
+   the clock gates.
+2. Place them in free sites (section 10.4).
+3. Join the clock (section 10.5) and the scan chains (section 10.6).
+4. Repair timing with new cells and buffers only.
+5. Route incrementally and write the views.
+
+The routing must leave no global-route overflow and no router violation.
+
+The sign-off configuration of release 1.2 (``lovage_agc-eco``) includes the
+same locked limits as that of release 1.1. Its [frozen] table starts from
+release 1.1's routed database and keeps the pins, the pin order, the outline
+and the placement, so that no start cell is moved or removed. Chip integration
+then keeps the pins and outline of release 1.1, and the check shows that no
+cell of release 1.1 was moved or removed. Logic, netlist and clock tree are
+not kept, because the ECO changes the function, adds cells and connections,
+and adds buffers, gates and sinks to two tap nets. The configuration records
+the figures cells_added, cells_removed, cells_moved and nets_rerouted. The
+equivalence checks compare the ECO's netlist with the patched RTL and its
+synthesis.
+
+10.8 Verification
+-----------------
+
+The testbench and the reference model of release 1.2 run from the patched
+copy of the sources. The test change brings the reference model to the rule
+of section 2.3, in which the code of a chain is looked up only when its own
+index is set. A directed bench case writes a table entry that a chain is
+using between two of its steps.
