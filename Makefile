@@ -153,6 +153,7 @@ ci-function:
 ci: check-tools
 	$(MAKE) ci-flow
 	$(MAKE) ci-function
+	$(MAKE) eco-ci
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -285,14 +286,25 @@ include eco/eco.mk
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# The block is rebuilt to GDS, then the sign-off command and the own checks
-# run. Every check runs even after a failure, and any failure fails the target.
-# The sign-off run writes its figures to runs/signoff.csv.
+# Release 1.1's block is built to GDS and views, then the ECO of release 1.2
+# on it. The sign-off command runs on the ECO's configuration and writes its
+# figures to runs/signoff.csv, and every own check runs on the ECO's build.
+# Every check runs even after a failure, and any failure fails the target.
+# signoff-1.1 runs release 1.1's sign-off as it was recorded.
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS   := check_floorplan check_route check_clock reset-xcheck gain-table scan-shift idle-toggles \
                 gated-share slvt-share power-ratios
 
+.PHONY: signoff-1.1
 signoff:
+	$(MAKE) gds views
+	$(MAKE) eco-gds eco-views eco-synth
+	status=0; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_eco --record || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+signoff-1.1:
 	$(MAKE) gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) --record || status=1; \

@@ -16,7 +16,8 @@ review, and R-10 to R-15 from a second one of the reset, crossing and result
 definitions. R-21 to R-23 come from a review of the clock structure of release
 1.1 (plan, sections 7.1 to 7.9): the sample-buffer gates, the gates by
 pipeline stage, the hold fix at the sample-buffer inputs and the scan enable
-in shift mode.
+in shift mode. R-24 to R-27 come from a review of the sample-pin stage of
+release 1.2 (plan, chapter 10).
 
 2. Findings
 ===========
@@ -112,4 +113,20 @@ R-23   medium    The sample-buffer lead was aimed below the       The trim keeps
                  registers, shrinks at the fast corner, and the   macro inputs keep a share of the hold budget     24
                  trim did not keep it, so the macro inputs
                  would still need hold cells
+R-24   high      The pin branches were balanced before routing    The ECO measures every branch at both corners    The arrival table of each routed
+                 and never measured again. Routing moved padded   on extracted wires after each routed round and   round in the ECO log, the
+                 branches 10 to 35 ps later in release 1.1, so a  sets the delay buffers again, for up to three    port-skew and check_clock scripts and
+                 register balanced to 342 ps could land at 377    rounds                                           sign-off clocks on the ECO database
+                 ps, 64 ps after the sample buffers
+R-25   medium    Every site that the ECO uses holds fill, so      The ECO removes the fill and places it again     Sign-off frozen with the fill named
+                 "no start cell moved or removed" cannot hold if  after routing. The [frozen] table names the      under except, and the ECO's own count
+                 fill counts as cells                             fill cells under except with that reason         of start cells moved and removed
+R-26   medium    INDEX and the GAIN field move by one cycle       The patched bench counts INDEX one strobe        The twelve bench runs on the patched
+                 behind the pin stage. The bench, if not          later, and its offer-phase strobes move with     sources
+                 changed, expects INDEX one too high whenever a   the edge so that both sides of it stay tested
+                 strobe falls at t_v - 3
+R-27   low       The hold budget of the pin inputs left out the   The pin registers are clocked 10 ps ahead of     Sign-off slack on the ECO database
+                 pin registers' own offset from the mean and the  the other port registers, hold cells are sized   and sample-setup (every sample path
+                 gate enables, so the hold delay and its setup    from each input's miss, and the repair covers    at least +100 ps at the slow corner)
+                 cost at the slow corner were understated         the gate enables
 =====  ========  ===============================================  ===============================================  ======================================

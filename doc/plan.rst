@@ -1241,13 +1241,28 @@ after the sample buffers, the block's earliest sinks at about 313 ps (run 24).
 The insertion delay of at most 380 ps and the skew of at most 60 ps over all
 ``clk_core`` sinks are therefore kept as before.
 
+Routing moved padded branches 10 to 35 ps in release 1.1 (section 7.4), so
+the branches are not balanced on estimates. The ECO routes, extracts and
+measures every branch at both corners, sets its delay buffers again, and
+routes once more, for up to four rounds, until the counts stay.
+
 A pin register's input has the cycle less the input budget and the
 uncertainty, 625 - 250 - 20 = 355 ps, for its setup time and a short wire.
 Its hold check has no such margin. The outside launches the sample at the
-mean arrival with no minimum delay, and the register is clocked at the mean,
-so each pin input needs the hold uncertainty of 8 ps, the flop's hold time
-and the derate of the register's clock path in hold buffers, which the ECO's
-repair adds. The path from the pin stage to the port stage keeps the wire
+reference register's early arrival with no minimum delay, and the pin
+register's check takes its own late arrival, so each pin input needs the
+register's offset from the mean, the difference of the 5% derates (about
+21 ps at the fast corner), the hold uncertainty of 8 ps and the flop's hold
+time of about 8 ps in delay, about 40 ps at the fast corner for a register
+at the mean. The same delay costs about three times as much at the slow
+corner, out of the 355 ps, and the sample inputs must keep 100 ps of setup
+there. The pin registers are therefore aimed 10 ps ahead of the mean of the
+other port registers, which moves the port mean by about 5 ps and keeps
+every port register within 20 ps of it, and each input takes the kit's hold
+cells that cover its own miss, sized from the extracted wires. The repair
+is then kept off those inputs, because it added two or three buffers more
+for 30 ps of extra margin. The gate enables from ``smpL_valid`` are short
+paths too, and the repair covers their hold. The path from the pin stage to the port stage keeps the wire
 and the hold buffers of release 1.1's sample inputs, and gains the 250 ps of
 input budget less the pin register's clock-to-output and inverter delays.
 
@@ -1280,12 +1295,20 @@ makes it from the unchanged sources. It runs the following steps.
 
 1. Add the pin registers, their inverters, the reset and enable gates and
    the clock gates.
-2. Place them in free sites (section 10.4).
-3. Join the clock (section 10.5) and the scan chains (section 10.6).
-4. Repair timing with new cells and buffers only.
-5. Route incrementally and write the views.
+2. Join the clock (section 10.5) and the scan chains (section 10.6).
+3. Place the new cells in the nearest free sites (section 10.4), route them
+   incrementally and extract.
+4. Balance the branches on the extracted wires, add the pin inputs' hold
+   cells, and repair the new cells' hold with buffers only, the cells of
+   release 1.1 held in place and size. Route and extract again, for up to
+   four rounds.
+5. Place the fill again, check the wiring and write the database.
 
 The routing must leave no global-route overflow and no router violation.
+The fill of release 1.1 holds every free site, so the ECO removes it first
+and places it again after routing. The [frozen] table names the fill cells
+under except with that reason, and the ECO's own count of moved and removed
+cells leaves them out too.
 
 The sign-off configuration of release 1.2 (``lovage_agc-eco``) includes the
 same locked limits as that of release 1.1. Its [frozen] table starts from

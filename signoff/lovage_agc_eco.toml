@@ -3,14 +3,56 @@
 # ---------------------------------------------------------------------------
 
 include  = ["signoff/lovage_agc.limits.toml", "signoff/lovage_agc.sources.toml"]
-design   = "eco/design.json"
 name     = "lovage_agc-eco"
+design   = "eco/design.json"
 patience = 3
 
 [files]
 synth = "build/lovage_agc_eco/synth/lovage_agc.v"
 def   = "build/lovage_agc_eco/finish/lovage_agc.def"
 gds   = "build/lovage_agc_eco/finish/lovage_agc.gds"
+
+# ---------------------------------------------------------------------------
+# Frozen layout
+# ---------------------------------------------------------------------------
+# The ECO starts from release 1.1's routed block as make builds it.
+[frozen]
+start  = "build/lovage_agc/finish/lovage_agc.def"
+keep   = ["pins", "pin_order", "outline", "placement"]
+except = ["FILLER*"]
+reason = "fill gives way to the new cells and is placed again after routing; every other cell of release 1.1 keeps its place"
+
+# ---------------------------------------------------------------------------
+# Targets of the ECO
+# ---------------------------------------------------------------------------
+# The worst setup may not fall below release 1.1's sign-off figure.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0183
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0
+
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.060
+
+[[goal]]
+figure = "eco_cells_added"
+value  = "cells_added"
+
+[[goal]]
+figure = "eco_cells_removed"
+value  = "cells_removed"
+
+[[goal]]
+figure = "eco_cells_moved"
+value  = "cells_moved"
+
+[[goal]]
+figure = "eco_nets_rerouted"
+value  = "nets_rerouted"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -79,67 +121,97 @@ reason = "held address, data and read snapshot, stable while the request or ackn
 # Faults of the own checks
 # ---------------------------------------------------------------------------
 # Each bad input is planted in the copy of the project and its build that the
-# command runs in. Generators write a file beside their target and move it
-# into place, so that a linked build file is replaced and never written.
+# command runs in, and each check runs on the ECO build through eco-checks.
+# Generators write a file beside their target and move it into place, so that
+# a linked build file is replaced and never written.
 [[fault]]
 name    = "reset_xcheck_valid_without_reset"
 patch   = "tests/faults/res_valid_no_reset.patch"
-command = "make reset-xcheck"
+command = "make eco-checks ECO_CHECKS=reset-xcheck"
 says    = "res0_valid is x"
 
 [[fault]]
 name    = "scan_shift_input_tied"
-build   = "python3 tests/faults/scan_si_tied.py --netlist build/lovage_agc/finish/lovage_agc.v --chains build/lovage_agc/cts/scan_chains.tsv --output build/lovage_agc/finish/tied.v && mv build/lovage_agc/finish/tied.v build/lovage_agc/finish/lovage_agc.v"
-command = "make scan-shift"
+build   = "python3 tests/faults/scan_si_tied.py --netlist build/lovage_agc_eco/finish/lovage_agc.v --chains build/lovage_agc_eco/eco/scan_chains.tsv --output build/lovage_agc_eco/finish/tied.v && mv build/lovage_agc_eco/finish/tied.v build/lovage_agc_eco/finish/lovage_agc.v"
+command = "make eco-checks ECO_CHECKS=scan-shift"
 says    = "scan-shift: FAIL exit 1"
-needs   = ["build/lovage_agc/finish/lovage_agc.v", "build/lovage_agc/cts/scan_chains.tsv"]
+needs   = ["build/lovage_agc_eco/finish/lovage_agc.v", "build/lovage_agc_eco/eco/scan_chains.tsv"]
 
 # The clean and the planted run each build the whole bench, about 20 minutes
 # together, so this fault is planted only at a release.
 [[fault]]
 name    = "idle_toggles_engine_gates_open"
 patch   = "tests/faults/engine_gates_open.patch"
-command = "make idle-toggles"
+command = "make eco-checks ECO_CHECKS=idle-toggles"
 says    = "idle_toggles: FAIL"
 release = true
 
 [[fault]]
 name    = "gated_share_lane_bypassed"
-build   = "python3 tests/faults/lane_gates_bypassed_def.py build/lovage_agc_eco/finish/lovage_agc.def build/lovage_agc/finish/lovage_agc.def"
-command = "make gated-share"
+build   = "python3 tests/faults/lane_gates_bypassed_def.py build/lovage_agc_eco/finish/lovage_agc.def build/lovage_agc_eco/finish/lovage_agc.def"
+command = "make eco-checks ECO_CHECKS=gated-share"
 says    = "cell_shares: FAIL gated share"
 needs   = ["build/lovage_agc_eco/finish/lovage_agc.def"]
 
 [[fault]]
 name    = "slvt_share_rvt_renamed"
-build   = "python3 tests/faults/slvt_heavy_def.py build/lovage_agc_eco/finish/lovage_agc.def build/lovage_agc/finish/slvt.def && mv build/lovage_agc/finish/slvt.def build/lovage_agc/finish/lovage_agc.def"
-command = "make slvt-share"
+build   = "python3 tests/faults/slvt_heavy_def.py build/lovage_agc_eco/finish/lovage_agc.def build/lovage_agc_eco/finish/slvt.def && mv build/lovage_agc_eco/finish/slvt.def build/lovage_agc_eco/finish/lovage_agc.def"
+command = "make eco-checks ECO_CHECKS=slvt-share"
 says    = "cell_shares: FAIL SLVT share"
 needs   = ["build/lovage_agc_eco/finish/lovage_agc.def"]
 
 [[fault]]
 name    = "check_clock_upper_tree_rvt"
-build   = "make -f Makefile -f tests/faults/upper_tree_rvt.mk upper-tree-rvt"
-command = "make check_clock"
+build   = "make -f Makefile -f tests/faults/upper_tree_rvt.mk upper-tree-rvt BUILD_DIR=build/lovage_agc_eco"
+command = "make eco-checks ECO_CHECKS=check_clock"
 says    = "result           FAIL"
-needs   = ["build/lovage_agc/eco/lovage_agc.odb"]
+needs   = ["build/lovage_agc_eco/eco/lovage_agc.odb"]
 
 [[fault]]
 name    = "check_floorplan_sram_unmirrored"
-build   = "python3 tests/faults/macro_unmirrored_def.py build/lovage_agc/place_detail/lovage_agc.def build/lovage_agc/place_detail/lovage_agc.def"
-command = "make check_floorplan"
+build   = "python3 tests/faults/macro_unmirrored_def.py build/lovage_agc_eco/eco/lovage_agc.def build/lovage_agc_eco/eco/lovage_agc.def"
+command = "make eco-checks ECO_CHECKS=check_floorplan"
 says    = "gen_link[0].u_capture.gen_chain[0].u_ram.u_macro is N, not FN"
-needs   = ["build/lovage_agc/place_detail/lovage_agc.def", "build/lovage_agc/scan_stitch/scan_chains.tsv"]
+needs   = ["build/lovage_agc_eco/eco/lovage_agc.def", "build/lovage_agc_eco/eco/scan_chains.tsv"]
 
 [[fault]]
 name    = "check_route_router_violations"
-build   = "python3 tests/faults/router_violations_log.py build/lovage_agc/eco/eco.log build/lovage_agc/eco/eco.log"
-command = "make check_route"
+build   = "python3 tests/faults/router_violations_log.py build/lovage_agc_eco/eco/eco.log build/lovage_agc_eco/eco/eco.log"
+command = "make eco-checks ECO_CHECKS=check_route"
 says    = "check_route: FAIL 1 items"
+needs   = ["build/lovage_agc_eco/eco/eco.log"]
 
-# The routed block misses both power ratios (signoff/pending), so this fault
-# judges a constructed case that passes, with its idle and full-load reports
-# swapped.
+# Release 1.1's ECO log, whose last global routing left one track over
+[[fault]]
+name    = "check_route_overflow"
+build   = "cp build/lovage_agc/eco/eco.log build/lovage_agc_eco/eco/frozen.log && mv build/lovage_agc_eco/eco/frozen.log build/lovage_agc_eco/eco/eco.log"
+command = "make eco-checks ECO_CHECKS=check_route"
+says    = "FAIL  overflow_tracks    1 on 1 gcell edges"
+needs   = ["build/lovage_agc/eco/eco.log", "build/lovage_agc_eco/eco/eco.log"]
+
+[[fault]]
+name    = "pin_distance_register_moved"
+build   = "python3 tests/faults/pin_register_moved_def.py build/lovage_agc_eco/finish/lovage_agc.def build/lovage_agc_eco/finish/lovage_agc.def"
+command = "make eco-checks ECO_CHECKS=pin-distance"
+says    = "pin_distance: FAIL"
+needs   = ["build/lovage_agc_eco/finish/lovage_agc.def"]
+
+[[fault]]
+name    = "port_skew_late_clock"
+build   = "make -f Makefile -f tests/faults/port_skew_late_clock.mk port-skew-late-clock BUILD_DIR=build/lovage_agc_eco SCAN_TABLE=build/lovage_agc_eco/eco/scan_chains.tsv"
+command = "make eco-checks ECO_CHECKS=port-skew"
+says    = "port-skew: FAIL at slow"
+needs   = ["build/lovage_agc_eco/eco/lovage_agc.odb", "build/lovage_agc_eco/eco/scan_chains.tsv"]
+
+# Release 1.1's database, whose sample pins have about +24 ps
+[[fault]]
+name    = "sample_setup_frozen_block"
+build   = "cp build/lovage_agc/eco/lovage_agc.odb build/lovage_agc_eco/eco/frozen.odb && mv build/lovage_agc_eco/eco/frozen.odb build/lovage_agc_eco/eco/lovage_agc.odb && cp build/lovage_agc/finish/lovage_agc_slow.spef build/lovage_agc_eco/finish/frozen.spef && mv build/lovage_agc_eco/finish/frozen.spef build/lovage_agc_eco/finish/lovage_agc_slow.spef"
+command = "make eco-checks ECO_CHECKS=sample-setup"
+says    = "sample-setup: FAIL"
+needs   = ["build/lovage_agc/eco/lovage_agc.odb", "build/lovage_agc/finish/lovage_agc_slow.spef", "build/lovage_agc_eco/eco/lovage_agc.odb"]
+
+# A constructed case that passes, with its idle and full-load reports swapped
 [[fault]]
 name    = "power_ratios_idle_and_workload_swapped"
 build   = "cd tests/faults/power_case && mv idle.power.log swapped.log && mv workload.power.log idle.power.log && mv swapped.log workload.power.log"
