@@ -36,6 +36,7 @@ proc cell_states {} {
 
 remove_fillers
 set start_cells [cell_states]
+set start_nets  [lmap net [$block getNets] { $net getName }]
 global_route -start_incremental
 
 # ---------------------------------------------------------------------------
@@ -43,7 +44,7 @@ global_route -start_incremental
 # ---------------------------------------------------------------------------
 set pin_flop      SDFHx1_ASAP7_75t_$scan_flavour
 set pin_inverter  INVx2_ASAP7_75t_L
-set pin_gate      ICGx2_ASAP7_75t_L
+set pin_gate      ICGx2_ASAP7_75t_SL
 set branch_buffer BUFx12f_ASAP7_75t_SL
 set repeater      BUFx6f_ASAP7_75t_SL
 set gate_flops    24
@@ -99,7 +100,11 @@ proc center {inst} {
 set added_cells  {}
 set changed_nets {}
 set kept_wires   {}
-proc changed {net} { dict set ::changed_nets [$net getName] 1 }
+proc changed {net} {
+    dict set ::changed_nets [$net getName] 1
+    dict set ::touched_nets [$net getName] 1
+}
+set touched_nets {}
 
 # ---------------------------------------------------------------------------
 # Pins and their input buffers
@@ -182,14 +187,18 @@ proc reset_branch {asserted x y} {
 set reset_gate  AND2x2_ASAP7_75t_R
 set reset_low   [reset_branch low [expr {$core_x + 10.0}] 100.0]
 set reset_high  [reset_branch high [expr {$core_x + 10.0}] 100.0]
-set enable_gate OR2x2_ASAP7_75t_R
+set enable_gate OR2x2_ASAP7_75t_SL
 set link_gates  {}
 
 # ---------------------------------------------------------------------------
 # Groups of each gate
 # ---------------------------------------------------------------------------
 # The pins stand in three clusters along the west edge. Within a cluster the
-# data pins of a link share a gate, at most gate_flops to a gate.
+# data pins of a link share a gate, at most gate_flops to a gate. The strobe
+# enables each gate against the gate's own clock, which runs ahead of its
+# registers by the gate's delay into its load. Twelve registers a gate
+# left that path 66 ps of slack and 24 left 74 ps, since the balance put the
+# lighter gates behind a delay buffer of their own.
 proc cluster_of {y} {
     expr {$y < 50.0 ? "south" : ($y < 150.0 ? "middle" : "north")}
 }
@@ -249,11 +258,46 @@ foreach pin $pins {
         [$gate findITerm Y] connect $d_net
         [$flop findITerm D] connect $d_net
         dict set link_gates $link strobe $cut
+        dict set link_gates $link strobe_y $y
     } else {
         [$flop findITerm D] connect $cut
     }
     dict set flops [dict get $pin name] $flop
 }
+
+# The strobe reaches the enable gates of its link in every cluster, up to
+# 190 um from its pin, within the cycle less the 250 ps input budget and the
+# gate's setup of some 40 ps. A strong buffer beside the pin drives a
+# repeater in each other cluster, so that the enables of the far gates meet
+# the 100 ps that the sample inputs keep.
+proc strobe_net {link cluster y} {
+    if {[dict exists $::strobe_nets $link $cluster]} { return [dict get $::strobe_nets $link $cluster] }
+    if {![dict exists $::strobe_nets $link root]} {
+        # The strobe's input buffer of release 1.1 turns SLVT, which keeps its
+        # footprint and place and saves some 10 ps.
+        set input [[driver_of [dict get $::link_gates $link strobe]] getInst]
+        set faster [string map {_ASAP7_75t_L _ASAP7_75t_SL _ASAP7_75t_R _ASAP7_75t_SL} [[$input getMaster] getName]]
+        if {$faster ne [[$input getMaster] getName]} { $input swapMaster [master $faster] }
+        set root [new_inst BUFx12f_ASAP7_75t_SL "pin_stage_strobe_$link" [expr {$::core_x + 3.0}] \
+            [dict get $::link_gates $link strobe_y]]
+        set net [new_net "pin_stage_strobe_$link"]
+        [$root findITerm A] connect [dict get $::link_gates $link strobe]
+        [$root findITerm Y] connect $net
+        dict set ::strobe_nets $link root $net
+    }
+    set root_net [dict get $::strobe_nets $link root]
+    if {abs($y - [dict get $::link_gates $link strobe_y]) < 40.0} {
+        dict set ::strobe_nets $link $cluster $root_net
+        return $root_net
+    }
+    set repeater [new_inst BUFx12f_ASAP7_75t_SL "pin_stage_strobe_${link}_$cluster" [expr {$::core_x + 19.0}] $y]
+    set net [new_net "pin_stage_strobe_${link}_$cluster"]
+    [$repeater findITerm A] connect $root_net
+    [$repeater findITerm Y] connect $net
+    dict set ::strobe_nets $link $cluster $net
+    return $net
+}
+set strobe_nets {}
 
 # One gate a group, at the middle of its pins. The first gate of a link keeps
 # the RTL's name and the others are numbered copies.
@@ -274,7 +318,7 @@ foreach group $groups {
     # Each gate has its own enable gate of strobe or reset beside it.
     set enable [new_inst $enable_gate "pin_stage_enable_${link}_$index" [expr {$flop_x + 20.5}] $y]
     set e_net  [new_net "pin_stage_enable_${link}_$index"]
-    [$enable findITerm A] connect [dict get $link_gates $link strobe]
+    [$enable findITerm A] connect [strobe_net $link [dict get $group cluster] $y]
     [$enable findITerm B] connect $reset_high
     [$enable findITerm Y] connect $e_net
     [$gate findITerm ENA] connect $e_net
@@ -586,8 +630,15 @@ proc place_near {inst} {
     mark_sites $x $y [expr {$x + $width * $::site_width}] [expr {$y + $::row_height}]
 }
 
-# Cells that are neither of the start nor placed yet: the pin registers in
-# pin order, then the others largest first
+# Cells that are neither of the start nor placed yet: the pin registers first,
+# those nearest the core's north and south edges ahead, since the corners
+# leave them the least room, then the others largest first
+proc edge_room {inst} {
+    set y [lindex [$inst getLocation] 1]
+    set box [$::block getCoreArea]
+    expr {min($y - [$box yMin], [$box yMax] - $y)}
+}
+
 proc place_new_cells {} {
     set placing {}
     foreach inst [$::block getInsts] {
@@ -597,7 +648,8 @@ proc place_new_cells {} {
         dict set placing $name $inst
     }
     free_site_map $placing
-    set flops [lmap inst $::new_flops { if {![dict exists $placing [$inst getName]]} continue; list 0 $inst }]
+    set flops [lmap inst $::new_flops { if {![dict exists $placing [$inst getName]]} continue; set inst }]
+    set flops [lmap inst [lsort -real -index 0 [lmap inst $flops { list [edge_room $inst] $inst }]] { list 0 [lindex $inst 1] }]
     set others [lmap inst [dict values $placing] { if {[lsearch -exact $::new_flops $inst] >= 0} continue; list [[$inst getMaster] getWidth] $inst }]
     set order [concat $flops [lsort -integer -decreasing -index 0 $others]]
     foreach entry $order {
@@ -791,21 +843,37 @@ proc hold_start_cells {hold} {
 # so the new paths are repaired to eco_hold_margin, less than the flow's
 # margin, to spare the sample inputs' setup.
 set eco_hold_margin 4.0
+# The repair works only on new nets and on nets of the start that the ECO
+# changed. On the others it had padded paths of release 1.1 that it judged
+# against the lower margin, and took 48 ps of setup on one.
 proc repair_new_cells {} {
     hold_start_cells 1
+    set held_nets {}
+    foreach name $::start_nets {
+        if {[dict exists $::touched_nets $name]} continue
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [$net isSpecial]} continue
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
     foreach mode {func shift} {
         set_mode $mode
         repair_design
         repair_timing -hold -hold_margin $::eco_hold_margin -skip_placing_again -skip_cell_moves
     }
     set_mode func
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
     hold_start_cells 0
 }
 
 # The pin inputs miss hold at the fast corner, since the outside launches at
 # the mean arrival with no minimum delay. Once the branches are balanced, each
-# takes the kit's hold cells that cover its miss with hold_cell_spare, as
-# flow/hold_cells.tcl chooses them, and its net is then kept from the repair.
+# takes the kit's hold cells that cover its miss, and its nets from the input
+# buffer on are then kept from the repair. The table's delays are those at a small load, 5 ps under
+# what the cells give here, so no spare is added, which spared a second cell
+# on most inputs.
 # The repair had added two or three buffers more on top, for 29 ps of hold
 # margin and 250 ps of delay at the slow corner, against the sample inputs'
 # setup.
@@ -813,33 +881,92 @@ proc pin_hold_cells {} {
     set count 0
     foreach flop $::new_flops {
         set pin [get_pins [get_full_name [get_cells [$flop getName]]]/D]
-        set miss [expr {$::eco_hold_margin + $::hold_cell_spare - [get_property $pin slack_min]}]
+        set miss [expr {$::eco_hold_margin - [get_property $pin slack_min]}]
         while {$miss > 0} {
-            set chosen [lindex $::hold_cell_delays end-1]
-            set delay  [lindex $::hold_cell_delays end]
-            foreach {cell cell_delay} $::hold_cell_delays {
+            set chosen [lindex $::pin_hold_delays end-1]
+            set delay  [lindex $::pin_hold_delays end]
+            foreach {cell cell_delay} $::pin_hold_delays {
                 if {$cell_delay >= $miss} { set chosen $cell; set delay $cell_delay; break }
             }
             insert_buffer -buffer_cell $chosen -load_pins $pin -buffer_name pin_hold -net_name pin_hold
             set miss [expr {$miss - $delay}]
             incr count
         }
-        lappend ::pin_hold_nets [get_nets -of_objects $pin]
+        set net [[$flop findITerm D] getNet]
+        while {$net ne "NULL"} {
+            $net setDoNotTouch 1
+            lappend ::pin_hold_nets [$net getName]
+            set driver [driver_of $net]
+            if {$driver eq "NULL" || ![string match pin_hold* [[$driver getInst] getName]]} break
+            [$driver getInst] setDoNotTouch 1
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
     }
-    set_dont_touch $::pin_hold_nets
     puts "Hold cells on the pin inputs: $count"
 }
 set pin_hold_nets {}
 
+# The inputs' hold cells are SLVT. Their slow-corner delay is about 1.65
+# times the fast one, against about 2 for the RVT cells of the table that the
+# flow uses, and each picosecond of hold delay is paid about twice over at the
+# slow corner, against the sample inputs' setup. Delays are the view's at the
+# fast corner and a small load.
+set pin_hold_delays {HB1xp67_ASAP7_75t_SL 11 HB2xp67_ASAP7_75t_SL 16 HB3xp67_ASAP7_75t_SL 22 HB4xp67_ASAP7_75t_SL 28}
+
+# Misses read before the cells were routed came out up to 35 ps larger than
+# the routed cells needed, so once they are routed, each input gives back its
+# hold cells and buffers, nearest the register first, while its hold still
+# meets eco_hold_margin without the cell. A hold cell is taken at its table
+# delay and 6 ps more, a buffer at 20 ps, since a cell of the table's delay
+# and 3 ps more left 0.6 ps.
+proc trim_pin_hold_cells {} {
+    set removed 0
+    foreach flop $::new_flops {
+        set pin [get_pins [get_full_name [get_cells [$flop getName]]]/D]
+        while 1 {
+            set net    [[$flop findITerm D] getNet]
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} break
+            set cell [$driver getInst]
+            set master [[$cell getMaster] getName]
+            if {[dict exists $::pin_hold_delays $master]} {
+                set delay [expr {[dict get $::pin_hold_delays $master] + 6.0}]
+            } elseif {[string match *hold* [$cell getName]] && [string match BUF* $master]} {
+                set delay 20.0
+            } else {
+                break
+            }
+            if {[get_property $pin slack_min] - $delay < $::eco_hold_margin} break
+            set input [[$cell findITerm A] getNet]
+            $cell setDoNotTouch 0
+            $net setDoNotTouch 0
+            $input setDoNotTouch 0
+            [$flop findITerm D] disconnect
+            dict unset ::placed_cells [$cell getName]
+            dict unset ::routed_cells [$cell getName]
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
+            [$flop findITerm D] connect $input
+            $input setDoNotTouch 1
+            changed $input
+            incr removed
+        }
+    }
+    puts "Hold cells given back on the pin inputs: $removed"
+}
+
+# Round 1 balances, round 2 balances again and adds the hold cells and the
+# repair, round 3 gives back the hold cells and buffers that the routed wires
+# show to be spare, and the fourth routed state is the result.
 route_round
 for {set round 1} {1} {incr round} {
     set targets [report_pin_stage "Arrival in round $round on extracted wires"]
     set counts  [balanced_counts $targets]
     puts "Delay buffers by sink: $delay_counts, balanced: $counts"
-    if {$round > 2 && $counts eq $delay_counts} break
-    if {$round == 4} {
-        puts "Balance stops after four rounds"
-        break
+    if {$round == 4} break
+    if {$round == 3} {
+        puts "Delay buffers stay as they are, so that the hold cells keep their clocks"
+        set counts $delay_counts
     }
     global_route -start_incremental
     for {set index 0} {$index < [llength $branch_sinks]} {incr index} {
@@ -848,11 +975,13 @@ for {set round 1} {1} {incr round} {
         }
     }
     set delay_counts $counts
-    if {$round >= 2} {
+    if {$round == 2} {
         hold_start_cells 1
-        if {![llength $pin_hold_nets]} { pin_hold_cells }
+        pin_hold_cells
         hold_start_cells 0
         repair_new_cells
+    } elseif {$round == 3} {
+        trim_pin_hold_cells
     }
     route_round
 }
