@@ -75,7 +75,10 @@ proc new_inst {master name x y} {
     return $inst
 }
 
+# Nets take a suffix, since a net and an instance of one name break the
+# netlist readers of sign-off.
 proc new_net {name} {
+    set name ${name}_net
     set net [odb::dbNet_create $::block $name]
     if {$net eq "NULL"} { error "pin_stage: net $name exists already" }
     return $net
@@ -888,7 +891,7 @@ proc pin_hold_cells {} {
             foreach {cell cell_delay} $::pin_hold_delays {
                 if {$cell_delay >= $miss} { set chosen $cell; set delay $cell_delay; break }
             }
-            insert_buffer -buffer_cell $chosen -load_pins $pin -buffer_name pin_hold -net_name pin_hold
+            insert_buffer -buffer_cell $chosen -load_pins $pin -buffer_name pin_hold -net_name pin_hold_net
             set miss [expr {$miss - $delay}]
             incr count
         }
