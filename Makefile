@@ -117,10 +117,11 @@ PLACED_DEF     := $(BUILD_DIR)/place_detail/$(DESIGN).def
 PLACED_NETLIST := $(BUILD_DIR)/place_detail/$(DESIGN).v
 
 FLOORPLAN_CHAINS ?= $(BUILD_DIR)/scan_stitch/scan_chains.tsv
+FLOORPLAN_CHAIN_MAX ?= 0
 
 check_floorplan: $(PLACE_DETAIL_DONE)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) \
-	    --settings flow/settings.tcl --chains $(FLOORPLAN_CHAINS)
+	    --settings flow/settings.tcl --chains $(FLOORPLAN_CHAINS) --chain-max $(FLOORPLAN_CHAIN_MAX)
 
 # Constraints and taps of the placed design in every mode and corner. It fails
 # on an unconstrained endpoint or a constraint that matches nothing.

@@ -326,7 +326,7 @@ def check(arguments, failures):
     # Scan chains
     chains = read_chains(arguments.chains)
     expected = int(settings["scan_chains"])
-    limit = int(settings["scan_max_length"])
+    limit = args.chain_max if args.chain_max else int(settings["scan_max_length"])
     longest = max((len(members) for members in chains.values()), default=0)
     failures.item("chain count", len(chains) == expected, f"{len(chains)} chains, {expected} wanted")
     failures.item("chain length", 0 < longest <= limit, f"longest {longest} flops, limit {limit}")
@@ -375,6 +375,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--chain-max", type=int, default=0,
+                        help="longest chain allowed, in place of the flow's scan_max_length")
     arguments = parser.parse_args()
     failures = Failures()
     try:
