@@ -326,7 +326,7 @@ def check(arguments, failures):
     # Scan chains
     chains = read_chains(arguments.chains)
     expected = int(settings["scan_chains"])
-    limit = args.chain_max if args.chain_max else int(settings["scan_max_length"])
+    limit = arguments.chain_max if arguments.chain_max else int(settings["scan_max_length"])
     longest = max((len(members) for members in chains.values()), default=0)
     failures.item("chain count", len(chains) == expected, f"{len(chains)} chains, {expected} wanted")
     failures.item("chain length", 0 < longest <= limit, f"longest {longest} flops, limit {limit}")
