@@ -15,12 +15,12 @@ gds   = "build/lovage_agc_eco/finish/lovage_agc.gds"
 # ---------------------------------------------------------------------------
 # Frozen layout
 # ---------------------------------------------------------------------------
-# The ECO starts from release 1.1's routed block as make builds it.
+# The ECO starts from release 1.1's routed block as make builds it. Its fill
+# gives way to the new cells and is placed again, which the check does not
+# count as a change.
 [frozen]
-start  = "build/lovage_agc/finish/lovage_agc.def"
-keep   = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "fill gives way to the new cells and is placed again after routing; every other cell of release 1.1 keeps its place"
+start = "build/lovage_agc/finish/lovage_agc.def"
+keep  = ["pins", "pin_order", "outline", "placement"]
 
 # ---------------------------------------------------------------------------
 # Targets of the ECO
