@@ -118,9 +118,10 @@ R-24   high      The pin branches were balanced before routing    The ECO measur
                  branches 10 to 35 ps later in release 1.1, so a  sets the delay buffers again, for up to three    port-skew and check_clock scripts and
                  register balanced to 342 ps could land at 377    rounds                                           sign-off clocks on the ECO database
                  ps, 64 ps after the sample buffers
-R-25   medium    Every site that the ECO uses holds fill, so      The ECO removes the fill and places it again     Sign-off frozen with the fill named
-                 "no start cell moved or removed" cannot hold if  after routing. The [frozen] table names the      under except, and the ECO's own count
-                 fill counts as cells                             fill cells under except with that reason         of start cells moved and removed
+R-25   medium    Every site that the ECO uses holds fill, so      The ECO removes the fill and places it again     Sign-off frozen, which does not count
+                 "no start cell moved or removed" cannot hold if  after routing. Neither sign-off's [frozen]       the fill, and the ECO's own count of
+                 fill counts as cells                             check nor the ECO's own count takes fill as a    start cells moved and removed
+                                                                  cell
 R-26   medium    INDEX and the GAIN field move by one cycle       The patched bench counts INDEX one strobe        The twelve bench runs on the patched
                  behind the pin stage. The bench, if not          later, and its offer-phase strobes move with     sources
                  changed, expects INDEX one too high whenever a   the edge so that both sides of it stay tested

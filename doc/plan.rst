@@ -1306,9 +1306,9 @@ makes it from the unchanged sources. It runs the following steps.
 
 The routing must leave no global-route overflow and no router violation.
 The fill of release 1.1 holds every free site, so the ECO removes it first
-and places it again after routing. The [frozen] table names the fill cells
-under except with that reason, and the ECO's own count of moved and removed
-cells leaves them out too.
+and places it again after routing. Sign-off's [frozen] check does not count
+fill as a cell, and the ECO's own count of moved and removed cells leaves it
+out too.
 
 The sign-off configuration of release 1.2 (``lovage_agc-eco``) includes the
 same locked limits as that of release 1.1. Its [frozen] table starts from

@@ -15,7 +15,7 @@ ECO_CHECK_FLAGS = -o $(ECO_DIR)/place_detail/.inputs-$(PLACE_DETAIL_HASH) -o $(E
     CHECK_RTL_DIR=$(ECO_SRC)/rtl CHECK_BENCH_DIR=$(ECO_SRC)/tb CHECK_MODEL_DIR=$(ECO_SRC)/model \
     PLACED_DEF=$(ECO_DIR)/eco/$(DESIGN).def FLOORPLAN_CHAINS=$(ECO_DIR)/eco/scan_chains.tsv FLOORPLAN_CHAIN_MAX=500 \
     SCAN_TABLE=$(ECO_DIR)/eco/scan_chains.tsv ROUTE_LOG=$(ECO_DIR)/eco/eco.log \
-    CLOCK_CHECK_DB=$(ECO_DIR)/eco/$(DESIGN).odb
+    CLOCK_CHECK_DB=$(ECO_DIR)/eco/$(DESIGN).odb GAIN_TABLE_PLUSARGS=+gain_latency=9
 
 .PHONY: eco-checks eco-power
 

@@ -54,6 +54,7 @@ reset-xcheck:
 # Gain-table write against idle chains
 # ---------------------------------------------------------------------------
 GAIN_TABLE_RTL_DIR ?= $(CHECK_RTL_DIR)
+GAIN_TABLE_PLUSARGS ?=
 GAIN_TABLE_DIR     ?= $(CHECK_DIR)/gain_table
 GAIN_TABLE_RTL      = $(sort $(wildcard $(GAIN_TABLE_RTL_DIR)/*_pkg.sv)) \
                       $(filter-out %_pkg.sv,$(sort $(wildcard $(GAIN_TABLE_RTL_DIR)/*.sv)))
@@ -65,7 +66,7 @@ gain-table:
 	printf '%s\n' $(GAIN_TABLE_RTL) $(CHECK_DIR)/cells/asap7_cells_L.v tests/fakeram_256x128.sv \
 	    tests/gain_table_tb.sv > $(GAIN_TABLE_DIR)/files.f
 	test -f $(GAIN_TABLE_RTL_DIR)/$(DESIGN).sv && test -f $(GAIN_TABLE_RTL_DIR)/link_agc.sv
-	timeout $(CHECK_TIMEOUT) $(call xcheck_sim_command,$(GAIN_TABLE_DIR)/files.f,gain_table_tb,) \
+	timeout $(CHECK_TIMEOUT) $(call xcheck_sim_command,$(GAIN_TABLE_DIR)/files.f,gain_table_tb,$(GAIN_TABLE_PLUSARGS)) \
 	    > $(GAIN_TABLE_DIR)/run.log 2>&1; \
 	status=$$?; \
 	grep -E '^(NOTE|ERROR|GAIN)' $(GAIN_TABLE_DIR)/run.log; \

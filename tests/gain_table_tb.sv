@@ -116,11 +116,18 @@ module gain_table_tb;
     .scan_out      (scan_out)
   );
 
+  // The pin stage of release 1.2 adds one cycle (+gain_latency=9).
+  int gain_latency = GAIN_LATENCY;
+
+  initial begin
+    void'($value$plusargs("gain_latency=%d", gain_latency));
+  end
+
   // ---------------------------------------------------------------------------
   // Gain port checks
   // ---------------------------------------------------------------------------
   // Each code change of link 0 is planned by sample number and falls due
-  // GAIN_LATENCY cycles after that sample's strobe. Ports are sampled at the
+  // gain_latency cycles after that sample's strobe. Ports are sampled at the
   // falling edges, and a wrong code is reported where it starts. Links 1 and
   // 2 stay disabled at the default.
   typedef struct {
@@ -267,7 +274,7 @@ module gain_table_tb;
     #(0.1ns);
     smp_valid[0] = 1'b0;
     while (planned.size() > 0 && planned[0].sample == sample) begin
-      changes.push_back('{due: strobe + GAIN_LATENCY, chain: planned[0].chain, code: planned[0].code,
+      changes.push_back('{due: strobe + gain_latency, chain: planned[0].chain, code: planned[0].code,
                           reason: planned[0].reason});
       void'(planned.pop_front());
     end
@@ -353,7 +360,7 @@ module gain_table_tb;
     // Two more windows with no change
     for (int w = 6; w <= 7; w++)
       send_window('{LEVEL, LEVEL, LEVEL, LEVEL});
-    repeat (4 * GAIN_LATENCY) @(posedge clk_core);
+    repeat (4 * gain_latency) @(posedge clk_core);
 
     $display("NOTE  %0d samples, %0d gain updates seen", sample, updates);
     if (updates != 4)
