@@ -1134,13 +1134,13 @@ code on ``gainL_code``
 Last sample of a search to the first cycle    at most       at most       5,400
 of ``resL_valid``                             5,400         5,400
 Longest search of the workload run            4,402         4,403
-                                              (run 24)      (expected)
+                                              (run 24)      (run 27)
 ============================================  ============  ============  ======
 
 Every latency from the sample pins grows by one cycle. The search bound of
 section 4.3 has about 200 cycles to spare at E = 64, so it holds with the
-extra cycle. The figure of 4,403 cycles is expected from release 1.1's 4,402
-and is replaced by the figure of the ECO's own bench run. The offer of a
+extra cycle, and the ECO's bench measured 4,403 cycles against release 1.1's
+4,402. The offer of a
 record moves one cycle later against the strobes in the same way, so INDEX
 counts the strobes up to cycle t_v - 4 instead of t_v - 3 (Lovage-AGC
 Interface Specification, section 5). The handshake at the result port is not

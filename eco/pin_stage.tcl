@@ -846,6 +846,10 @@ proc hold_start_cells {hold} {
 # so the new paths are repaired to eco_hold_margin, less than the flow's
 # margin, to spare the sample inputs' setup.
 set eco_hold_margin 4.0
+
+# Sign-off read the hold of the pin inputs 5.4 ps below the flow (run 27),
+# against under 1 ps on release 1.1's paths, so the pin inputs keep more.
+set pin_hold_margin 10.0
 # The repair works only on new nets and on nets of the start that the ECO
 # changed. On the others it had padded paths of release 1.1 that it judged
 # against the lower margin, and took 48 ps of setup on one.
@@ -884,7 +888,7 @@ proc pin_hold_cells {} {
     set count 0
     foreach flop $::new_flops {
         set pin [get_pins [get_full_name [get_cells [$flop getName]]]/D]
-        set miss [expr {$::eco_hold_margin - [get_property $pin slack_min]}]
+        set miss [expr {$::pin_hold_margin - [get_property $pin slack_min]}]
         while {$miss > 0} {
             set chosen [lindex $::pin_hold_delays end-1]
             set delay  [lindex $::pin_hold_delays end]
@@ -919,7 +923,7 @@ set pin_hold_delays {HB1xp67_ASAP7_75t_SL 11 HB2xp67_ASAP7_75t_SL 16 HB3xp67_ASA
 # Misses read before the cells were routed came out up to 35 ps larger than
 # the routed cells needed, so once they are routed, each input gives back its
 # hold cells and buffers, nearest the register first, while its hold still
-# meets eco_hold_margin without the cell. A hold cell is taken at its table
+# meets pin_hold_margin without the cell. A hold cell is taken at its table
 # delay and 6 ps more, a buffer at 20 ps, since a cell of the table's delay
 # and 3 ps more left 0.6 ps.
 proc trim_pin_hold_cells {} {
@@ -939,7 +943,7 @@ proc trim_pin_hold_cells {} {
             } else {
                 break
             }
-            if {[get_property $pin slack_min] - $delay < $::eco_hold_margin} break
+            if {[get_property $pin slack_min] - $delay < $::pin_hold_margin} break
             set input [[$cell findITerm A] getNet]
             $cell setDoNotTouch 0
             $net setDoNotTouch 0

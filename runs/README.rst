@@ -48,6 +48,8 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 23      Gated SRAMs, hold trials       ECO, GDS        23.6      0.0          12.0      1 edge      0      35,119
 24      Release 1.1, sign-off          ECO, GDS        23.6      0.0          12.0      1 edge      0      35,119
 25      Release run of release 1.1     ECO, GDS        23.6      0.0          12.0      1 edge      0      35,119
+26      Release 1.2 pin-stage ECO      ECO, GDS        21.9      0.0          4.6       0           0      35,305
+27      Release 1.2 sign-off           ECO, GDS        21.9      0.0          4.6       0           0      35,305
 ======  =============================  ==============  ========  ===========  ========  ==========  =====  ===============
 
 2. Records
@@ -108,3 +110,8 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 - 25_release_1_1_release_run.rst: the release sign-off run on release 1.1's
   block, the own checks from a clean checkout, the Liberty views compared
   with the routed block, and release 1.0 rebuilt from its commit.
+- 26_pin_stage_eco.rst: release 1.1 rebuilt from its sources, the ECO that
+  adds the sample-pin stage on its routed block, its ten trials and the
+  strobe paths to the new clock gates.
+- 27_release_1_2_signoff.rst: the recorded sign-off run on the ECO's block,
+  the own checks on it, and its power against release 1.1.
