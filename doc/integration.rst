@@ -16,17 +16,22 @@ access point from a single instance. Its function, ports and registers are
 given in the Lovage-AGC Plan and the Lovage-AGC Interface Specification. This
 document gives what the chip needs to place, clock, power and test it.
 
-The figures below come from run 24, release 1.1 (the block that ``make gds
-THREADS=8`` builds from commit 2895628 and later ones), unless another run is
-named. Its flow figures are setup +23.6 ps and hold +29.6 ps at the slow
-corner, setup +152.3 ps and hold +12.0 ps at the fast corner, shift-mode hold
-+12.0 ps, no router violation, a routed insertion delay of 362.7 ps and a skew
-of 49.6 ps. Sign-off's slack is +18.3 ps setup and +11.4 ps hold. Section 7
-says what is still open.
+The figures below come from release 1.2, the ECO of runs 26 and 27 on
+release 1.1's block, which ``make eco-gds THREADS=8`` builds from commit
+c94d6da and later ones, unless another run is named. Release 1.2 adds a
+register stage at the sample pins, so the block behaves as release 1.1 does
+with the sample buses delayed by one core cycle (Lovage-AGC Plan, chapter 10).
+Its flow figures are setup +21.9 ps and hold +29.6 ps at the slow corner,
+setup +152.4 ps and hold +4.6 ps at the fast corner, shift-mode hold +4.6 ps,
+no router violation and no global-route overflow, a routed insertion delay of
+363.2 ps and a skew of 52.8 ps. Section 7 says what is still open. Release
+1.1's figures (run 24) stand where a statement names release 1.1.
 
-The hand-off views are listed in the following table. ``make views`` writes
-them from the routed ECO database into ``build/lovage_agc/views/`` and then
-checks the abstract against the netlist and the routed DEF.
+The hand-off views are listed in the following table. ``make eco-views``
+writes those of release 1.2 from the ECO's routed database into
+``build/lovage_agc_eco/views/``, and ``make views`` those of release 1.1 into
+``build/lovage_agc/views/``. Both then check the abstract against the netlist
+and the routed DEF.
 
 ================  ============================  =============================================
 View              File                          Content
@@ -49,7 +54,8 @@ Constraints       ``lovage_agc_func.sdc``,      Each mode as sign-off reads it, 
                                                 registers of the port budgets resolved
 ================  ============================  =============================================
 
-In run 24 the abstract check passed with 751 of 751 ports on their edges and
+For release 1.2 the abstract check passed with 751 of 751 ports, 366 west,
+198 east and 183 north. In run 24 the abstract check passed with 751 of 751 ports on their edges and
 layers, obstructions on M1 to M7 only and 26 M7 straps for each supply. The
 constraint files name the register from which the port budgets count
 (section 3.3), so they need neither the sign-off command's helper that chose
@@ -183,29 +189,37 @@ strong as ``BUFx8_ASAP7_75t_R``, every other input by one as strong as
 
 The mean clock arrival at the registers is the delay that the chip's spine
 must balance against the rest of the chip. It was measured on the ECO
-database of run 24 (release 1.1) with the finish SPEF and the functional SDC,
-one corner a session (``make clock-arrivals``), and is given in the following
-table. Each sink's arrival is taken midway between its early and late arrival
-under the 5% derates of the constraints. The twelve SRAM clock pins are given
-apart.
+database of release 1.2 with its finish SPEF and the functional SDC, one
+corner a session (``scripts/clock_arrivals.tcl``), and is given in the
+following table. Each sink's arrival is taken midway between its early and
+late arrival under the 5% derates of the constraints. The twelve SRAM clock
+pins are given apart.
 
 ============  ======  ==========  ============  ==================
 Clock         Corner  Sinks       Mean arrival  Earliest, latest
 ============  ======  ==========  ============  ==================
-clk_core      slow    19,137      341.2 ps      321.4, 362.7 ps
-clk_core      fast    19,137      213.9 ps      202.7, 241.6 ps
+clk_core      slow    19,428      341.3 ps      310.4, 363.2 ps
+clk_core      fast    19,428      214.2 ps      203.6, 241.9 ps
 clk_fabric    slow    98          119.1 ps      118.2, 120.0 ps
 clk_fabric    fast    98          79.8 ps       77.4, 81.0 ps
-SRAM clocks   slow    12          321.1 ps      313.1, 328.7 ps
-SRAM clocks   fast    12          199.2 ps      191.5, 206.3 ps
+SRAM clocks   slow    12          323.7 ps      315.9, 330.1 ps
+SRAM clocks   fast    12          201.9 ps      194.2, 207.7 ps
 ============  ======  ==========  ============  ==================
 
-The spine must deliver ``clk_core`` so that 341.2 ps after the pin at the slow
-corner, and 213.9 ps at the fast one, lines up with the clock of the logic
+The 291 pin registers of release 1.2 are the registers of the sample ports.
+They are clocked some 10 ps ahead of the other port registers on purpose, to
+shorten the hold delay that the sample inputs need, at 310 to 349 ps at the
+slow corner and 204 to 223 ps at the fast corner (run 26's record, on the
+flow's extracted wires). The port-register skew is 24.9, 15.1 and 14.4 ps at
+the slow, typical and fast corners (``make eco-checks
+ECO_CHECKS=port-skew``), against the specification's 31.25 ps.
+
+The spine must deliver ``clk_core`` so that 341.3 ps after the pin at the slow
+corner, and 214.2 ps at the fast one, lines up with the clock of the logic
 that exchanges data with the block. The port budgets count from the register
 whose arrival is nearest the mean (section 3.3). The constraint files of the
 views name ``gen_link[0].u_detector.gen_chain[2].energy[5]`` for
-``clk_core``, at 341.1 ps (slow) and 213.9 ps (fast), and
+``clk_core``, at 341.4 ps (slow) and 214.0 ps (fast), and
 ``u_reg_bus.held_wdata[20]`` for ``clk_fabric``, at 118.9 ps and 80.0 ps.
 
 The sample buffers are clocked ahead of the registers on purpose, by about
@@ -385,17 +399,20 @@ leakage weighs more in the small idle figure there.
 
 The block has full scan with 44 chains, stitched by location after the first
 placement and reordered by clock arrival, within windows of 16 flops, once
-the clock tree stands. No chain crosses a clock domain. The chains are given
-in the following table, from the chain table of run 24.
+the clock tree stands. Release 1.2 splices its 291 pin registers in six
+segments into chains 4, 23, 28, 32, 36 and 41. No chain crosses a clock
+domain. The chains are given in the following table, from the chain table of
+release 1.2.
 
-=========  ==========  ==========  =======================================
-Chains     Clock       Flops each  Ports
-=========  ==========  ==========  =======================================
-0 to 42    clk_core    444 or 445  ``scan_in[42:0]``, ``scan_out[42:0]``
-43         clk_fabric  94          ``scan_in[43]``, ``scan_out[43]``
-=========  ==========  ==========  =======================================
+=========================  ==========  ==========  =======================================
+Chains                     Clock       Flops each  Ports
+=========================  ==========  ==========  =======================================
+4, 23, 28, 32, 36 and 41   clk_core    491 to 494  ``scan_in``, ``scan_out`` of the chain
+Other chains of 0 to 42    clk_core    444 or 445  ``scan_in[42:0]``, ``scan_out[42:0]``
+43                         clk_fabric  94          ``scan_in[43]``, ``scan_out[43]``
+=========================  ==========  ==========  =======================================
 
-The chains hold 19,228 flops. Shift runs with ``scan_en`` and ``test_mode``
+The chains hold 19,519 flops in release 1.2 (19,228 in release 1.1). Shift runs with ``scan_en`` and ``test_mode``
 at 1 and the 100 MHz tester clock on both clock ports. Every clock gate takes
 ``scan_en`` on its test input, so shift clocks every flop. The reset
 synchronizers are left off the chains and are bypassed by ``test_mode``, so
@@ -404,7 +421,8 @@ the tester controls both resets through their ports.
 Some flops are stitched through their inverted output, and 42 of the 44
 chains deliver their data inverted at ``scan_out``. The order and polarity of
 every flop are in the chain table that the clock-tree stage writes
-(``build/lovage_agc/cts/scan_chains.tsv``), which the chip's pattern
+(``build/lovage_agc_eco/eco/scan_chains.tsv`` for release 1.2,
+``build/lovage_agc/cts/scan_chains.tsv`` for release 1.1), which the chip's pattern
 generation needs.
 
 The shift mode times ``scan_en`` as an input of the tester clock with a
@@ -418,11 +436,15 @@ netlist of run 24, and every chain shifted intact.
 7. Open items and estimates
 ===========================
 
-The whole sign-off run with ``--record`` on the block of run 24, from a
-clean checkout, gave SIGNOFF PASS (run 24's record, section 2), and
-``signoff/pending`` is empty. The skew of the registers at the ports is
-30.9 ps at the fast corner against 31.25 ps. ``signoff run --release`` on
-the same block gave SIGNOFF PASS as well (run 25's record, section 2).
+Release 1.2 is not signed off yet. The whole sign-off run with ``--record``
+on the ECO's block of commit c94d6da failed its slack check alone, on five
+sample inputs that missed hold at the fast corner by up to 0.75 ps (run 27's
+record, section 1). On the block of commit aef68e5, whose pin inputs keep
+10 ps of hold in the flow, sign-off's slack check passed, and a whole run and
+the release run on it remain to be made. The paths from ``smpL_valid`` to the
+enables of the pin-stage clock gates keep about 74 ps of setup in the flow,
+against the release's target of 100 ps (run 26's record, section 3). Release
+1.1's block is signed off (run 24's record, section 2, and run 25's).
 
 The following were not checked for the chip.
 
@@ -433,9 +455,10 @@ The following were not checked for the chip.
   apart from the first capture edge after the shift.
 - Dynamic IR drop. Only the static drop was analysed.
 - Pattern generation and fault coverage of the scan chains.
-- The views of run 24 in a top. No top has read them. The timing models of
-  release 1.0 were compared with that block's own timing at one slew and load
-  point only, and those of release 1.1 not at all.
+- The views in a top. No top has read them. The timing models of release 1.1
+  were compared with that block's own timing at zero input transition and
+  load (run 25's record, section 4), and those of release 1.2 not at all.
+- The power of release 1.2 by workload, which was not measured.
 
 The following figures rest on the typical-only view of the SRAM or on
 assumed inputs and are estimates.

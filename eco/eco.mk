@@ -131,3 +131,12 @@ eco-ci:
 	$(MAKE) eco-equivalence
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench -j $(THREADS) \
 	    --out build/signoff/$(DESIGN)_eco.function
+
+# ---------------------------------------------------------------------------
+# Picture of the ECO's routed block
+# ---------------------------------------------------------------------------
+.PHONY: eco-picture
+eco-picture: $(ECO_FINISH_DONE)
+	BUILD_DIR=$(ECO_DIR) PICTURE_STAGE=finish QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	    > $(ECO_DIR)/finish/picture.log 2>&1 || (tail -5 $(ECO_DIR)/finish/picture.log; exit 1)
+	convert $(ECO_DIR)/finish/picture_large.png -resize 900x -strip -colors 16 PNG8:doc/images/routed.png
