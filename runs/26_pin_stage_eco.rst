@@ -14,9 +14,10 @@ The ECO starts from release 1.1's routed database, run 24's block, which
 with an empty HOME in 16 minutes. All 89 databases, netlists, DEF, LEF,
 SPEF, Liberty, SDC and chain tables came out equal byte for byte to run 24's,
 and both GDS files equal by KLayout's LayoutDiff (261 cells), so the frozen
-flow still builds release 1.1. The RTL patch synthesizes to 114,000 cells as
-the reference of the equivalence checks, and the patched bench passed its
-twelve runs with a longest search of 4,403 cycles (4,402 in release 1.1).
+flow still builds release 1.1. The patched RTL synthesizes to 103,798 cells
+(19,526 registers) as the reference of the equivalence checks, and the
+patched bench passed its twelve runs with a longest search of 4,403 cycles
+(4,402 in release 1.1).
 
 Each trial ran the whole stage, ``make eco-layout THREADS=8``, in about ten
 minutes. The stage is given in Lovage-AGC Plan, chapter 10.
