@@ -437,11 +437,13 @@ netlist of run 24, and every chain shifted intact.
 ===========================
 
 Release 1.2 is not signed off yet. The whole sign-off run with ``--record``
-on the ECO's block of commit c94d6da failed its slack check alone, on five
+on the ECO's block of commit c94d6da failed its slack check on five
 sample inputs that missed hold at the fast corner by up to 0.75 ps (run 27's
-record, section 1). On the block of commit aef68e5, whose pin inputs keep
-10 ps of hold in the flow, sign-off's slack check passed, and a whole run and
-the release run on it remain to be made. The paths from ``smpL_valid`` to the
+record, section 1), and its clocks check on a slew of 94.5 ps at the typical
+corner at 210 pin-stage registers (limit 60 ps), which ``signoff/pending``
+lists. On the block of commit aef68e5, whose pin inputs keep 10 ps of hold in
+the flow, sign-off's slack check passed, and a whole run and the release run
+remain to be made. The paths from ``smpL_valid`` to the
 enables of the pin-stage clock gates keep about 74 ps of setup in the flow,
 against the release's target of 100 ps (run 26's record, section 3). Release
 1.1's block is signed off (run 24's record, section 2, and run 25's).

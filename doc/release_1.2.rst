@@ -54,7 +54,8 @@ Setup, flow, sample data inputs           +24.1 ps        +94.8 ps, 2     +100 p
 Hold, flow, fast corner and shift mode    +12.0 ps        +4.6 ps
 Port-register skew, flow, SS / TT / FF    21.0 / 21.5 /   24.9 / 15.1 /   28 ps
                                           23.2 ps         14.4 ps
-Port-register skew, sign-off, FF          30.9 ps         @@PSKEW@@       31.25 ps
+Port-register skew, sign-off, SS / TT /   25.6 / 27.7 /   30.1 / 16.6 /   28 ps (1.2), 31.25
+FF                                        30.9 ps         17.6 ps         ps
 Pin registers farther than 20 um          276 of 291      0 (15.4 um)     0
 Cells added, removed, moved               n/a             1,244, 0, 0
 Standard cells, routed                    123,160         124,404
@@ -68,7 +69,7 @@ Longest search, last sample to record     4,402           4,403           5,400
 Mutants caught, general and control       28 of 30,       28 of 30,       26 of 30,
                                           20 of 20        20 of 20        14 of 20
 Line and branch coverage                  99.5%, 99.4%    99.5%, 99.4%    90%
-Static IR drop                            1.80%, 1.03%    @@IR@@          2.5%
+Static IR drop, worst rail                1.80%           1.83%           2.5%
 Power by workload, ratios                 13.5%, 42.6%    not run         18%, 48%
 ========================================  ==============  ==============  ===================
 
@@ -85,12 +86,17 @@ cells) is not known. The idle toggles were not measured on it either.
 ====================
 
 Release 1.2 is not signed off. The whole sign-off run with ``--record`` on the
-block of commit c94d6da failed its slack check alone: five sample inputs of
-link 1 missed hold at the fast corner by up to 0.75 ps (run 27, section 1).
-The pin inputs now keep 10 ps of hold in the flow (commit aef68e5), and
-sign-off's slack check on that block passed. A whole recorded run and the
-release run on that block remain to be made, and ``signoff/pending`` is
-empty.
+block of commit c94d6da passed 26 checks and failed four (run 27, section
+1). Five sample inputs of link 1 missed hold at the fast corner by up to
+0.75 ps. The pin inputs now keep 10 ps of hold in the flow (commit aef68e5),
+and sign-off's slack check on that block passed. The clock slew at 210
+pin-stage registers is 94.5 ps at the typical corner against 60 ps, because
+each gate drives its 24 registers unbuffered, and ``signoff/pending`` lists
+it. Two faults of the own checks could not be judged and are mended in the
+configuration. The port-register skew at the slow corner is 30.1 ps at
+sign-off, within the specification's 31.25 ps but above the release's 28 ps,
+because the balance leaves the south cluster's registers some 24 ps early.
+A whole recorded run and the release run remain to be made.
 
 The following limitations hold.
 

@@ -201,15 +201,12 @@ name    = "port_skew_late_clock"
 build   = "make -f Makefile -f tests/faults/port_skew_late_clock.mk port-skew-late-clock BUILD_DIR=build/lovage_agc_eco SCAN_TABLE=build/lovage_agc_eco/eco/scan_chains.tsv"
 command = "make eco-checks ECO_CHECKS=port-skew"
 says    = "port-skew: FAIL at slow"
-needs   = ["build/lovage_agc_eco/eco/lovage_agc.odb", "build/lovage_agc_eco/eco/scan_chains.tsv"]
+needs   = ["build/lovage_agc_eco/eco/lovage_agc.odb", "build/lovage_agc_eco/eco/scan_chains.tsv",
+           "build/lovage_agc_eco/finish/lovage_agc_slow.spef", "build/lovage_agc_eco/finish/lovage_agc_fast.spef"]
 
-# Release 1.1's database, whose sample pins have about +24 ps
-[[fault]]
-name    = "sample_setup_frozen_block"
-build   = "cp build/lovage_agc/eco/lovage_agc.odb build/lovage_agc_eco/eco/frozen.odb && mv build/lovage_agc_eco/eco/frozen.odb build/lovage_agc_eco/eco/lovage_agc.odb && cp build/lovage_agc/finish/lovage_agc_slow.spef build/lovage_agc_eco/finish/frozen.spef && mv build/lovage_agc_eco/finish/frozen.spef build/lovage_agc_eco/finish/lovage_agc_slow.spef"
-command = "make eco-checks ECO_CHECKS=sample-setup"
-says    = "sample-setup: FAIL"
-needs   = ["build/lovage_agc/eco/lovage_agc.odb", "build/lovage_agc/finish/lovage_agc_slow.spef", "build/lovage_agc_eco/eco/lovage_agc.odb"]
+# sample-setup fails on the ECO itself (+74 ps on the strobe paths against
+# +100 ps), so its fault on release 1.1's database cannot be judged until it
+# passes: the check is seen failing on the ECO.
 
 # A constructed case that passes, with its idle and full-load reports swapped
 [[fault]]

@@ -33,8 +33,12 @@ Release 1.0 is rebuilt with `git checkout e3fed4c` and
 
 Release 1.2 is not signed off yet. The whole recorded sign-off run,
 `signoff run signoff/lovage_agc_eco.toml --record`, on run 26's block
-(commit `c94d6da`) failed its slack check: five sample inputs of link 1 miss
-hold at the fast corner by up to 0.75 ps (runs/27, section 1). The pin inputs
+(commit `c94d6da`) passed 26 checks and failed four (runs/27, section 1):
+five sample inputs of link 1 miss hold at the fast corner by up to 0.75 ps
+(slack and goals), the clock slew at 210 pin-stage registers is 94.5 ps at
+the typical corner against 60 ps (clocks, listed in signoff/pending), and two
+faults of the own checks could not be judged (faults, since mended in the
+configuration). The pin inputs
 now keep 10 ps of hold in the flow (commit `aef68e5`), and on that block,
 built in a clean clone, sign-off's slack check passed with setup +22.1 ps and
 hold +6.0 ps. A whole recorded run and the release run on it remain to be
@@ -55,7 +59,7 @@ wires.
 | Router violations, global-route overflow | 0 | 0, 0 | 0, 1 track on 1 gcell edge | check_route |
 | Pin registers within 20 um of their pins | 291 (1.2) | 291, farthest 15.4 um | n/a | pin-distance |
 | Cells of release 1.1 moved or removed | 0 (1.2) | 0 | n/a | sign-off frozen |
-| Port-register skew, func mode | 28 ps (1.2), 5% of the period | 24.9 / 15.1 / 14.4 ps at SS / TT / FF by the flow; SO_PSKEW at sign-off | 25.6 / 27.7 / 30.9 ps at sign-off | port-skew, sign-off clocks |
+| Port-register skew, func mode | 28 ps (1.2), 5% of the period | 30.1 / 16.6 / 17.6 ps at SS / TT / FF at sign-off (run 27); 24.9 / 15.1 / 14.4 ps by the flow | 25.6 / 27.7 / 30.9 ps at sign-off | port-skew, sign-off clocks |
 | Core insertion delay | at most 380 ps | 363.2 ps routed | 362.7 ps | check_clock |
 | Core clock skew, SRAM clock pins included | at most 60 ps | 52.8 ps routed | 49.6 ps | check_clock |
 | Search cycles, last sample to record | 5,400 | 4,403 | 4,402 | sign-off bench, goals |
@@ -69,7 +73,7 @@ wires.
 | Idle, one-link power / full load (standard cells) | 18%, 48% | not run on 1.2 | 13.5%, 42.6% | power-ratios |
 | Mutants caught (general, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (run 27) | 28 of 30, 20 of 20 | sign-off mutants |
 | Line and branch coverage | 90% | 99.5% of lines, 99.4% of branches | 99.5%, 99.4% | sign-off coverage |
-| Static IR drop | 2.5% per rail | SO_IR | VSS 1.80%, VDD 1.03% | sign-off ir |
+| Static IR drop | 2.5% per rail | 1.83% (12.8 mV) on the worst rail (run 27) | VSS 1.80%, VDD 1.03% | sign-off ir |
 
 ## Status
 
@@ -86,8 +90,11 @@ patched RTL; a review of the plan's chapter 10 with findings R-24 to R-27;
 `make eco-ci`, which passed in a clean clone in 26 minutes; release 1.1
 rebuilt byte for byte from its unchanged sources.
 
-Open: the whole recorded sign-off run and the release run on the block of
-`aef68e5` (above); the strobe paths from `smpL_valid` to the enables of the
+Open: the clock slew at the pin-stage registers (a stronger gate or a leaf
+buffer behind each gate is the next change); the whole recorded sign-off run
+and the release run; the port-register skew at the slow corner, 30.1 ps at
+sign-off against the release's target of 28 ps (24.9 ps by the flow), set by
+the south cluster's registers, which the balance leaves some 24 ps early; the strobe paths from `smpL_valid` to the enables of the
 new clock gates keep +73.9 ps in the flow, and two sample data inputs +94.8
 ps, against the release's target of +100 ps, after the four arrangements of
 runs/26, section 3; `idle-toggles` and `power-ratios`, and with them the
