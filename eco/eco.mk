@@ -121,16 +121,22 @@ eco-equivalence-steps:
 # ---------------------------------------------------------------------------
 # Continuous integration of the ECO
 # ---------------------------------------------------------------------------
-# The ECO through routing, its route check, the equivalence of its routed
-# netlist with the patched RTL, and the lock, design and bench checks of its
-# configuration
-.PHONY: eco-ci
+# Release 1.2 is the delivered block, so its configuration takes the
+# function checks with coverage and mutants, the early sign-off and the
+# floorplan and scan check with its own chain table.
+.PHONY: eco-ci eco-early
 eco-ci:
 	$(MAKE) eco-gds
-	$(MAKE) eco-checks ECO_CHECKS=check_route
+	$(MAKE) eco-checks ECO_CHECKS="check_route check_floorplan"
+	$(MAKE) eco-early
 	$(MAKE) eco-equivalence
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench -j $(THREADS) \
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/signoff/$(DESIGN)_eco.function
+
+# Constraints and taps of the ECO's placed and routed database
+eco-early: $(ECO_LAYOUT_DONE)
+	signoff run signoff/$(DESIGN)_eco.toml --early $(ECO_DIR)/eco/$(DESIGN).def \
+	    --out build/signoff/$(DESIGN)_eco.early
 
 # ---------------------------------------------------------------------------
 # Picture of the ECO's routed block
