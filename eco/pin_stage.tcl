@@ -44,7 +44,7 @@ global_route -start_incremental
 # ---------------------------------------------------------------------------
 set pin_flop      SDFHx1_ASAP7_75t_$scan_flavour
 set pin_inverter  INVx2_ASAP7_75t_L
-set pin_gate      ICGx2_ASAP7_75t_SL
+set pin_gate      ICGx5_ASAP7_75t_SL
 set branch_buffer BUFx12f_ASAP7_75t_SL
 set repeater      BUFx6f_ASAP7_75t_SL
 set gate_flops    24
