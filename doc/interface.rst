@@ -148,18 +148,26 @@ returned a snapshot of the register, which takes about 4 fabric cycles.
 2.6 Latencies
 -------------
 
-The core-clock latencies from the sample port are given in the following
-table for both releases. Each is counted from the cycle of the first event to
-the cycle of the second, and the latency of a record from its offer is given
-in section 2.4.
+The core-clock latencies of a link are given in the following table for both
+releases. Each is counted from the cycle of the first event to the cycle of
+the second, and the latency of a record from its offer is given in section
+2.4. B, E and the buffered sample are those of the Lovage-AGC Plan, sections
+2.1 and 2.7. For a register field the second event is the first cycle whose
+snapshot (section 4) shows the new value.
 
-=============================================  ================================  =============  =============
-From                                           To                                Release 1.1    Release 1.2
-=============================================  ================================  =============  =============
-Strobe of the sample that triggers a step      Changed code on ``gainL_code``    8              9
-Strobe of the last sample that a search uses   First cycle of ``resL_valid``     at most 5,400  at most 5,400
-(sample B + 4E + 254)                          for its record
-=============================================  ================================  =============  =============
+==============  ========================================  ================================  ===========  ===========
+Latency         From                                      To                                Release 1.1  Release 1.2
+==============  ========================================  ================================  ===========  ===========
+Gain step       Strobe of the sample that triggers the    Changed code on ``gainL_code``    8            9
+                step
+Search          Cycle in which sample B + 4E + 254 is     First cycle of ``resL_valid``     at most      at most
+                buffered, or strobe of the lock           for the search's record           5,400        5,400
+                window's last sample when that is later
+Lock            Strobe of the lock window's last sample   LINK_STATUS.STATE = 1             18           19
+Search request  Strobe of the lock window's last sample   LINK_STATUS.SEARCHING = 1         48           49
+Missed request  Strobe of the lock window's last sample   LINK_COUNTS.MISSED_COUNT          47           48
+                                                          advanced at a busy lane
+==============  ========================================  ================================  ===========  ===========
 
 In release 1.1 samples and their strobe are registered at the block's input,
 in each link's sample port, and reach the capture logic one cycle later,
@@ -222,7 +230,9 @@ The fields, their reset values and their use are listed below.
 Register.Field      Bits     Reset     Meaning
 ==================  =======  ========  ============================================
 BUS_STATUS
-  CORE_IN_RESET     0        1         RO. The core is in reset (section 6.2)
+  CORE_IN_RESET     0        n/a       RO. The core is in reset. It follows
+                                       the core reset alone (section 6.2), and
+                                       a fabric reset leaves it unchanged
   WRITE_LOST        1        0         RW1C. A posted write was discarded by a
                                        core reset
 CORE_STATUS
@@ -282,7 +292,9 @@ Writes are applied in the order in which they were made.
 
 A read of a core-side register returns a snapshot taken in one core cycle
 after the read's address phase, so every bit of the value is from the same
-cycle. Whether an update in the same cycle is seen is free.
+cycle. Whether an update in the same cycle is seen is free. Core-side accesses
+pass the crossing one at a time in bus order, so a read of a core-side
+register returns its value after every earlier core-side write.
 
 A write of 1 to LINK_CTRL.ENABLE while it is 1 has no effect. Clearing ENABLE
 stops the acceptance of strobes. The link's state, buffer, search and result
@@ -325,7 +337,8 @@ an aborted record INDEX, RANK and METRIC are 0.
 Both resets are asserted asynchronously and released synchronously inside the
 block. Each must be held low for at least 10 ns, which is 16 clk_core cycles
 and 4 clk_fabric cycles, with both clocks running. They may be asserted alone
-or together in any order.
+or together in any order. ``clk_fabric`` may stop between transfers while
+neither reset is asserted, and the core runs on.
 
 6.2 Core reset
 --------------
@@ -333,7 +346,11 @@ or together in any order.
 ``rst_core_n`` resets every core-side register to its reset value, empties the
 buffers' valid range, the searches and the result slots, and sets
 CORE_STATUS.RELOAD. The gain tables and all configuration therefore return to
-their defaults, and software must reload them after a core reset.
+their defaults, and software must reload them after a core reset. The core
+logic enters reset at the second ``clk_core`` edge after ``rst_core_n`` falls,
+so from the third edge every chain's code on ``gainL_code`` is 48 and
+``gainL_update`` and ``resL_valid`` are 0 (from the first edge in test mode,
+section 6.4).
 
 In release 1.2 the core reset also clears the register at each ``smpL_valid``
 pin, so no strobe seen during a reset reaches the capture logic. The registers

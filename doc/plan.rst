@@ -96,10 +96,11 @@ that took no clip step in the window. With e = TARGET - L(P_c(w)) as a signed
 number, no step is taken when abs(e) <= DEADBAND. Otherwise the step is
 s = sign(e) * min(floor(abs(e) / 4), MAX_STEP), and g_c = min(max(g_c + s, 0), 31).
 
-The code is looked up in the table when the index is set, by a step, by the
-return to LISTEN or by a reset. A table write therefore takes effect at the
-next index change of a chain that uses the entry, and an index change between
-two entries that hold the same code changes no code.
+The code is looked up in the table when a step changes the index, at every
+return to LISTEN (also onto the same index) and at a reset, and a step clamped
+at its present index looks up nothing. A table write therefore takes effect at
+the next of these events for a chain that uses the entry, and an index change
+between two entries that hold the same code changes no code.
 
 A chain is said to step in window w when a clip or power step of that window
 changes its index. The new code reaches ``gainL_code`` at most 12 cycles after
@@ -141,7 +142,9 @@ HOLD count needs no detection result and is evaluated with the window's gain
 steps, so the return to LISTEN reaches ``gainL_code`` as a step does.
 
 In LISTEN, S is incremented when window w detects and no chain stepped in w,
-and is cleared otherwise. When S reaches DET_COUNT the link locks on window w.
+and is cleared otherwise. When S reaches or passes DET_COUNT the link locks on
+window w, so after a write of DET_COUNT below the present S it locks at the
+next window that detects with no step.
 It then records the four codes as the settled gains, takes the CFO angle of
 C(w) (section 2.6), computes the search base B = 32(w + 1) + SEARCH_OFFSET as a
 sample number, requests a search, and enters HOLD with a count of HOLD_WINDOWS
@@ -183,6 +186,13 @@ which hypothesis h places the first template sample on sample B + h. It waits
 until sample B + 4E + 254 is buffered, then runs 16 passes. Pass p = 4b + c
 (batch b from 0 to 3, chain c from 0 to 3) replays the E + 255 samples
 B + Eb + j, j = 0 to E + 254, of chain c.
+
+B is a signed sample number. It is negative when a link locks soon after a
+core reset with a negative SEARCH_OFFSET, and the passes then replay buffer
+entries that hold no sample written since the reset. Such a search still ends
+with a record, or with an ABORT record from the guard (section 2.9), which
+carries the CFO and GAINS of the lock, and its INDEX, SATURATED, RANK and
+METRIC are undefined.
 
 Derotation. Because C(w) takes the lag-64 product, theta is 64 times the
 offset's phase advance per sample. The phase step is therefore
@@ -237,8 +247,10 @@ the list (0 to 7) is its rank, and its start sample is S = B + h.
 
 The oldest sample that batch b still needs is O = B + Eb. A search is aborted
 when, at its start or while batch b runs, a word holding a sample n >= O + 1024
-has been written. An aborted search ends at once with a record whose ABORT bit
-is set (Lovage-AGC Interface Specification, section 5).
+has been written. An aborted search offers its record, with the ABORT bit set
+(Lovage-AGC Interface Specification, sections 2.4 and 5), at most 47 cycles
+(48 in release 1.2) after the strobe of the sample whose word write trips the
+guard.
 
 2.10 Results
 ------------
@@ -370,11 +382,17 @@ loop takes 8 cycles in release 1.1 and 9 in release 1.2 (section 10.3).
 
 A pass takes E + 255 cycles, and the 16 passes run back to back, so the passes
 of a search take 16 (E + 255) cycles, which is 4,592 at E = 32 and 5,104 at
-E = 64. Before them, the search waits for the word of its last sample, which is
-written with the fourth sample of that word, at most three strobes (about 60
-cycles) after the last sample. The replay read, derotation, metric, merge and
-record add a fixed latency of a few tens of cycles. The bound of 5,400 cycles
-from the last sample at ``smpL_data`` to ``resL_valid`` therefore holds at
+E = 64. A search starts once its last sample, B + 4E + 254, is buffered, or
+on its request if that is later, which is the case for SEARCH_OFFSET of
+-(4E + 255) or below (-319 at E = 16). The request waits for the CFO angle and
+comes 47 cycles after the strobe of the lock window's last sample. The bound
+of 5,400 cycles to ``resL_valid`` is therefore counted from the cycle in which
+the last sample is buffered, or from that strobe when it is later. It is not
+counted from the strobe of the last sample, because the sample's word is
+written only with its fourth sample, and strobes have only a least spacing
+and are not accepted while ENABLE is 0. The replay read, derotation, metric,
+merge and record add a fixed latency, about 45 cycles after the buffered
+sample and about 90 after the lock window's strobe, so the bound holds at
 E = 64 with about 200 cycles to spare.
 
 The buffer is circular over 1,024 samples. A search holds at most 4E + 255
@@ -1124,23 +1142,23 @@ ignored in both releases.
 --------------
 
 The latencies at the ports are given in the following table for both
-releases. Each counts from the cycle of the first event at the pins.
+releases. Each counts from the cycle of the first event at the pins, and the
+search bound from the event that section 4.3 gives.
 
 ============================================  ============  ============  ======
 Latency in core cycles                        Release 1.1   Release 1.2   Limit
 ============================================  ============  ============  ======
-Strobe of a triggering sample to the changed  8             9             12
-code on ``gainL_code``
-Last sample of a search to the first cycle    at most       at most       5,400
-of ``resL_valid``                             5,400         5,400
+Triggering strobe to changed ``gainL_code``   8             9             12
+Search (section 4.3) to ``resL_valid``        at most       at most       5,400
+                                              5,400         5,400
 Longest search of the workload run            4,402         4,403
                                               (run 24)      (run 27)
 ============================================  ============  ============  ======
 
 Every latency from the sample pins grows by one cycle. The search bound of
 section 4.3 has about 200 cycles to spare at E = 64, so it holds with the
-extra cycle, and the ECO's bench measured 4,403 cycles against release 1.1's
-4,402. The offer of a
+extra cycle, and the ECO's bench measured 4,403 cycles from the strobe of a
+search's last sample against release 1.1's 4,402. The offer of a
 record moves one cycle later against the strobes in the same way, so INDEX
 counts the strobes up to cycle t_v - 4 instead of t_v - 3 (Lovage-AGC
 Interface Specification, section 5). The handshake at the result port is not
