@@ -18,6 +18,9 @@ module reset_xcheck_tb;
   localparam logic [11:0] ADDR_STATUS   = 12'h004;
   localparam int          BUS_LIMIT     = 200;
   localparam int          PHASE_SAMPLES = 80;
+  localparam int          ERROR_LIMIT   = 20;
+  localparam int          READY_EDGE    = 3;
+  localparam int          READ_EDGE     = 5;
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -117,7 +120,10 @@ module reset_xcheck_tb;
   // Output checks
   // ---------------------------------------------------------------------------
   // Outputs are sampled at the falling edges, away from every update. A
-  // domain is judged from the first release of its reset on.
+  // domain is judged from the first release of its reset on, and the core
+  // only once the fabric has been reset too. A bus state machine that was
+  // never reset stays unknown in four states and posts unknown writes into
+  // the core, although every value of it returns to idle during a core reset.
   int  errors        = 0;
   bit  core_judged   = 0;
   bit  fabric_judged = 0;
@@ -125,10 +131,15 @@ module reset_xcheck_tb;
   int  fabric_checks = 0;
   int  gain_updates  = 0;
 
+  // An unknown bus stalls every later transfer for BUS_LIMIT cycles, so the
+  // run stops at the error limit.
   function automatic void fail(string message);
     errors++;
-    if (errors <= 20)
-      $display("ERROR %0.3f ns: %s", $realtime, message);
+    $display("ERROR %0.3f ns: %s", $realtime, message);
+    if (errors >= ERROR_LIMIT) begin
+      $error("XCHECK FAIL with %0d errors, run stopped", errors);
+      $finish;
+    end
   endfunction
 
   always @(negedge clk_core) begin
@@ -157,6 +168,43 @@ module reset_xcheck_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Bus response without a transfer
+  // ---------------------------------------------------------------------------
+  // From the third fabric edge after rst_fabric_n falls, ahb_hreadyout is 1
+  // and ahb_hresp 0 in every cycle that is not the data phase of a transfer.
+  // The bench starts no transfer near a fall, so none ends its address phase
+  // in reset.
+  bit fabric_fell      = 0;
+  bit data_phase       = 0;
+  int edges_after_fall = 0;
+  int edges_after_rise = 0;
+  int idle_checks      = 0;
+
+  always @(negedge rst_fabric_n) begin
+    fabric_fell      = 1;
+    edges_after_fall = 0;
+  end
+
+  always @(posedge rst_fabric_n)
+    edges_after_rise = 0;
+
+  always @(posedge clk_fabric) begin
+    edges_after_fall++;
+    edges_after_rise++;
+  end
+
+  always @(negedge clk_fabric) begin
+    if (fabric_fell && edges_after_fall >= READY_EDGE && !data_phase) begin
+      idle_checks++;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("no transfer, but ahb_hreadyout %b and ahb_hresp %b at fabric edge %0d after the fall",
+                       ahb_hreadyout, ahb_hresp, edges_after_fall));
+    end
+    if (ahb_hreadyout === 1'b1)
+      data_phase = ahb_hsel && ahb_htrans[1];
+  end
+
+  // ---------------------------------------------------------------------------
   // Register bus
   // ---------------------------------------------------------------------------
   task automatic wait_ready(string phase, output bit ok);
@@ -175,10 +223,11 @@ module reset_xcheck_tb;
   endtask
 
   task automatic bus_transfer(bit write, logic [11:0] address, logic [31:0] wdata,
-                              output logic [31:0] rdata, output logic resp);
+                              output logic [31:0] rdata, output logic resp, output int address_edge);
     bit ok;
-    rdata = 'x;
-    resp  = 'x;
+    rdata        = 'x;
+    resp         = 'x;
+    address_edge = 0;
     #(DRIVE_DELAY);
     ahb_hsel   = 1'b1;
     ahb_htrans = 2'b10;
@@ -188,6 +237,7 @@ module reset_xcheck_tb;
     if (!ok)
       return;
     #(DRIVE_DELAY);
+    address_edge = edges_after_rise;
     ahb_hsel   = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwdata = wdata;
@@ -198,11 +248,18 @@ module reset_xcheck_tb;
     resp  = ahb_hresp;
   endtask
 
-  task automatic read_id();
+  // A nonzero edge is where the address phase must end, counted in fabric
+  // edges after the last rise of rst_fabric_n.
+  task automatic read_id(int edge_expected);
     logic [31:0] value;
     logic        resp;
-    bus_transfer(0, ADDR_ID, '0, value, resp);
-    $display("NOTE  %0.3f ns: ID read %h, response %b", $realtime, value, resp);
+    int          edge_seen;
+    bus_transfer(0, ADDR_ID, '0, value, resp, edge_seen);
+    $display("NOTE  %0.3f ns: ID read with address phase at fabric edge %0d after the rise gives %h, response %b",
+             $realtime, edge_seen, value, resp);
+    if (edge_expected != 0 && edge_seen != edge_expected)
+      fail($sformatf("ID read address phase ends at fabric edge %0d after the rise, expected %0d",
+                     edge_seen, edge_expected));
     if ($isunknown(value) || $isunknown(resp))
       fail($sformatf("ID read gives ahb_hrdata %h, ahb_hresp %b", value, resp));
     else if (value !== ID_VALUE || resp !== 1'b0)
@@ -212,8 +269,9 @@ module reset_xcheck_tb;
   task automatic wait_core_ready();
     logic [31:0] value;
     logic        resp;
+    int          edge_seen;
     for (int i = 0; i < 40; i++) begin
-      bus_transfer(0, ADDR_STATUS, '0, value, resp);
+      bus_transfer(0, ADDR_STATUS, '0, value, resp, edge_seen);
       if (resp === 1'b0 && value[0] === 1'b0)
         return;
     end
@@ -223,8 +281,9 @@ module reset_xcheck_tb;
   task automatic enable_links();
     logic [31:0] value;
     logic        resp;
+    int          edge_seen;
     for (int link = 0; link < 3; link++) begin
-      bus_transfer(1, 12'(32'h100 * (link + 1)), 32'h1, value, resp);
+      bus_transfer(1, 12'(32'h100 * (link + 1)), 32'h1, value, resp, edge_seen);
       if (resp !== 1'b0)
         fail($sformatf("LINK_CTRL write of link %0d gives response %b", link, resp));
     end
@@ -265,21 +324,23 @@ module reset_xcheck_tb;
     #(RESET_LENGTH);
     rst_core_n   = 1'b1;
     rst_fabric_n = 1'b1;
-    if (which != "fabric")
-      core_judged = 1;
     if (which != "core")
       fabric_judged = 1;
+    if (which != "fabric" && fabric_judged)
+      core_judged = 1;
   endtask
 
+  // The first read is driven after the fourth fabric edge, so that its
+  // address phase ends at the fifth.
   task automatic after_release(string which);
-    repeat (8) @(posedge clk_fabric);
+    repeat (READ_EDGE - 1) @(posedge clk_fabric);
     if (fabric_judged)
-      read_id();
+      read_id(which == "core" ? 0 : READ_EDGE);
     if (core_judged && fabric_judged) begin
       wait_core_ready();
       if (which != "fabric")
         enable_links();
-      read_id();
+      read_id(0);
     end
     repeat (PHASE_SAMPLES * 20) @(posedge clk_core);
   endtask
@@ -288,9 +349,12 @@ module reset_xcheck_tb;
     string order;
     string steps [$];
     int    start;
+    int    lead;
 
     if (!$value$plusargs("order=%s", order))
       order = "both,core,fabric";
+    if (!$value$plusargs("lead=%d", lead))
+      lead = 20;
     start = 0;
     for (int i = 0; i <= order.len(); i++) begin
       if (i == order.len() || order[i] == ",") begin
@@ -299,8 +363,11 @@ module reset_xcheck_tb;
       end
     end
 
-    // Unknown state with running clocks before the first reset
-    repeat (20) @(posedge clk_fabric);
+    // Unknown state with running clocks before the first reset. The fabric
+    // reset synchronizer releases within five edges and the bus state machine
+    // then leaves any power-up state, so a lead of one edge lets the resets
+    // fall while the power-up state still holds.
+    repeat (lead) @(posedge clk_fabric);
     foreach (steps[i]) begin
       if (steps[i] != "both" && steps[i] != "core" && steps[i] != "fabric") begin
         fail($sformatf("unknown step %s", steps[i]));
@@ -311,9 +378,9 @@ module reset_xcheck_tb;
       after_release(steps[i]);
     end
 
-    $display("NOTE  order %s, %0d core and %0d fabric cycles checked, %0d gain updates", order,
-             core_checks, fabric_checks, gain_updates);
-    if (core_checks == 0 || fabric_checks == 0)
+    $display("NOTE  order %s after %0d fabric edges, %0d core and %0d fabric cycles checked, %0d idle bus cycles, %0d gain updates",
+             order, lead, core_checks, fabric_checks, idle_checks, gain_updates);
+    if (core_checks == 0 || fabric_checks == 0 || idle_checks == 0)
       fail("a domain was never checked");
     if (errors == 0)
       $display("XCHECK PASS");
