@@ -21,34 +21,52 @@ CHECK_MODEL_DIR ?= model
 checks: reset-xcheck gain-table scan-shift idle-toggles gated-share slvt-share
 
 # ---------------------------------------------------------------------------
-# Four-state reset run
+# Four-state reset run on the synthesized netlist
 # ---------------------------------------------------------------------------
-# Each order starts from unknown state and pulses the resets for 10 ns.
-XCHECK_RTL_DIR ?= $(CHECK_RTL_DIR)
-XCHECK_DIR     ?= $(CHECK_DIR)/reset_xcheck
-XCHECK_ORDERS  := both,core,fabric core,fabric,both fabric,core,both
-XCHECK_RTL      = $(sort $(wildcard $(XCHECK_RTL_DIR)/*_pkg.sv)) \
-                  $(filter-out %_pkg.sv,$(sort $(wildcard $(XCHECK_RTL_DIR)/*.sv)))
+# The run takes the synthesized netlist of the sources under test, because the
+# RTL takes the else branch of an if on an unknown condition and so hides a
+# state that survives reset. Each order starts from unknown state and pulses
+# the resets for 10 ns, the first after 20 fabric edges of running clocks. The
+# power-up run lets both resets fall after the first fabric edge, before the
+# synchronizers and ordinary operation can clear the power-up state.
+XCHECK_RTL_DIR    ?= $(CHECK_RTL_DIR)
+XCHECK_SYNTH_DIR  ?= $(BUILD_DIR)/synth
+XCHECK_SYNTH_DONE ?= $(SYNTH_DONE)
+XCHECK_NETLIST     = $(XCHECK_SYNTH_DIR)/$(DESIGN).v
+XCHECK_DIR        ?= $(CHECK_DIR)/reset_xcheck
+XCHECK_ORDERS     ?= both,core,fabric core,fabric,both fabric,core,both
+XCHECK_POWERUP    ?= both
+XCHECK_RUNS        = $(XCHECK_ORDERS) $(addprefix powerup:,$(XCHECK_POWERUP))
+XCHECK_PACKAGES    = $(sort $(wildcard $(XCHECK_RTL_DIR)/*_pkg.sv))
 
-reset-xcheck:
+reset-xcheck: $(XCHECK_SYNTH_DONE)
 	rm -rf $(XCHECK_DIR)
 	mkdir -p $(XCHECK_DIR)
-	scripts/kit_cell_models.sh $(CHECK_DIR)/cells
-	printf '%s\n' $(XCHECK_RTL) $(CHECK_DIR)/cells/asap7_cells_L.v tests/fakeram_256x128.sv \
-	    tests/reset_xcheck_tb.sv > $(XCHECK_DIR)/files.f
-	test -s $(XCHECK_DIR)/files.f && test -f $(XCHECK_RTL_DIR)/$(DESIGN).sv
-	for order in $(XCHECK_ORDERS); do \
-	    log=$(XCHECK_DIR)/$$order.log; \
-	    timeout $(CHECK_TIMEOUT) $(call xcheck_sim_command,$(XCHECK_DIR)/files.f,reset_xcheck_tb,+order=$$order) \
+	test -s $(XCHECK_NETLIST) || { echo "reset-xcheck: FAIL no netlist $(XCHECK_NETLIST)"; exit 1; }
+	ls $(XCHECK_RTL_DIR)/*.sv | sort > $(XCHECK_DIR)/sources.txt
+	sort $(XCHECK_SYNTH_DIR)/files.f | cmp -s - $(XCHECK_DIR)/sources.txt \
+	    || { echo "reset-xcheck: FAIL $(XCHECK_NETLIST) is not synthesized from $(XCHECK_RTL_DIR)"; exit 1; }
+	scripts/kit_cell_models.sh $(XCHECK_DIR)/cells 0.02
+	printf '%s\n' $(XCHECK_PACKAGES) $(foreach flavour,R L SL,$(XCHECK_DIR)/cells/asap7_cells_$(flavour).v) \
+	    tests/fakeram_256x128.sv $(XCHECK_NETLIST) tests/reset_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	status=0; \
+	for run in $(XCHECK_RUNS); do \
+	    case $$run in \
+	        powerup:*) plusargs="+order=$${run#powerup:} +lead=1" ;; \
+	        *)         plusargs="+order=$$run" ;; \
+	    esac; \
+	    log=$(XCHECK_DIR)/$$(echo $$run | tr ':' '_').log; \
+	    timeout $(CHECK_TIMEOUT) $(call netlist_sim_command,$(XCHECK_DIR)/files.f,reset_xcheck_tb,$$plusargs) \
 	        > $$log 2>&1; \
-	    status=$$?; \
+	    result=$$?; \
 	    grep -E '^(NOTE|ERROR|XCHECK)' $$log; \
-	    if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $$log; then \
-	        echo "reset-xcheck: FAIL order $$order, exit $$status, see $$log"; \
-	        exit 1; \
+	    if [ $$result -ne 0 ] || ! grep -q '^XCHECK PASS' $$log; then \
+	        echo "reset-xcheck: FAIL run $$run, exit $$result, see $$log"; \
+	        status=1; \
 	    fi; \
-	done
-	@echo "reset-xcheck: PASS no unknown control output after any reset of $(XCHECK_RTL_DIR)"
+	done; \
+	exit $$status
+	@echo "reset-xcheck: PASS runs $(strip $(XCHECK_RUNS)) of $(XCHECK_NETLIST)"
 
 # ---------------------------------------------------------------------------
 # Gain-table write against idle chains
