@@ -112,11 +112,17 @@ set touched_nets {}
 # ---------------------------------------------------------------------------
 # Pins and their input buffers
 # ---------------------------------------------------------------------------
-# Each sample pin drives one input buffer at the edge. The buffer's output
-# net is the net that the stage cuts.
+# Each sample pin drives one input buffer, and the net that the stage cuts
+# is the buffer's output. Timing repair of the start can replace a pin's
+# buffer by one far inside the block, next to release 1.1's port register.
+# A data pin whose buffer stands more than near_buffer from it is cut at its
+# own net instead, so that the register takes the pin directly and the far
+# buffer repeats the register's output.
+set near_buffer 10.0
 set core   [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set pins   {}
+set far_buffers 0
 foreach bterm [$block getBTerms] {
     if {![regexp {^smp(\d)_(?:data\[(\d+)\]|valid)$} [$bterm getName] match link bit]} continue
     if {$bit eq ""} { set bit valid }
@@ -125,11 +131,20 @@ foreach bterm [$block getBTerms] {
         error "pin_stage: [$bterm getName] does not drive exactly one input buffer"
     }
     set buffer [[lindex $loads 0] getInst]
-    set cut    [[$buffer findITerm Y] getNet]
     set box    [$bterm getBBox]
-    lappend pins [dict create name [$bterm getName] link $link bit $bit cut $cut \
-        y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set pin_x  [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y  [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lassign [center $buffer] buffer_x buffer_y
+    set cut [[$buffer findITerm Y] getNet]
+    if {abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y) > $near_buffer} {
+        if {$bit eq "valid"} { error "pin_stage: the input buffer of [$bterm getName] is not at the pin" }
+        set cut [$bterm getNet]
+        $cut setDoNotTouch 0
+        incr far_buffers
+    }
+    lappend pins [dict create name [$bterm getName] link $link bit $bit cut $cut y $pin_y]
 }
+puts "Pins cut at their own net, since their buffer is far: $far_buffers"
 if {[llength $pins] != 291} { error "pin_stage: [llength $pins] sample pins, not 291" }
 set pins [lsort -command {apply {{a b} { expr {[dict get $a y] < [dict get $b y] ? -1 : ([dict get $a y] > [dict get $b y])} }}} $pins]
 
@@ -795,16 +810,20 @@ proc report_pin_stage {label} {
     return $targets
 }
 
-# The pin registers are clocked pin_stage_lead ahead of the other port
-# registers, because the outside launches a sample at the mean arrival with
-# no minimum delay. Every picosecond of lead saves about three of hold delay
-# at the slow corner, which the sample inputs' setup needs, and the lead
-# stays well inside the port-register skew.
+# At the fast corner the pin registers are clocked pin_stage_lead ahead of
+# the other port registers, because the outside launches a sample at the
+# mean arrival with no minimum delay. Every picosecond of lead saves about
+# three of hold delay at the slow corner, which the sample inputs' setup
+# needs. At the slow corner the target is the mean itself, since a lead
+# there costs setup and port-register skew and buys no hold.
 set pin_stage_lead 10.0
 
 # A delay buffer adds about delay_step at the slow corner and 11 ps at the
-# fast one. After each routed round every sink takes the count that keeps it
-# nearest the targets at both corners. From the second round on, the new
+# fast one. After each routed round every sink takes the count whose errors
+# at the two corners have the least sum of squares. The branches are early
+# by about three times as much at the slow corner as at the fast one, which
+# no buffer matches, and the larger of the two errors alone left whole
+# branches 26 ps early at the slow corner. From the second round on, the new
 # cells' hold is repaired too, and the rounds end once the counts hold.
 # Cells of the start keep their size and place, except the chain members that
 # now follow a segment, whose scan inputs may need hold buffers.
@@ -812,14 +831,14 @@ proc balanced_counts {targets} {
     set counts {}
     for {set index 0} {$index < [llength $::branch_sinks]} {incr index} {
         lassign [sink_arrivals $index] slow fast
-        set slow_error [expr {$slow - [dict get $targets slow] + $::pin_stage_lead}]
+        set slow_error [expr {$slow - [dict get $targets slow]}]
         set fast_error [expr {$fast - [dict get $targets fast] + $::pin_stage_lead}]
         set count [lindex $::delay_counts $index]
         set best $count
         set best_error 1e9
         for {set change -4} {$change <= 8} {incr change} {
             if {$count + $change < 0} continue
-            set error [expr {max(abs($slow_error + $::delay_step * $change), abs($fast_error + 11.0 * $change))}]
+            set error [expr {hypot($slow_error + $::delay_step * $change, $fast_error + 11.0 * $change)}]
             if {$error < $best_error - 1.0} { set best [expr {$count + $change}]; set best_error $error }
         }
         lappend counts $best
