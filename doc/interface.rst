@@ -378,11 +378,12 @@ core. The fabric logic enters reset at the second fabric clock edge after
 ``rst_fabric_n`` falls and leaves it 3 to 5 fabric cycles after
 ``rst_fabric_n`` rises. From the third edge after the fall until it leaves
 reset, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, except in the data phase
-of a transfer whose address phase ended in reset. The raw reset reaches no
-output directly, because it is asynchronous to every register behind the
-ports. Such a transfer is held with ``ahb_hreadyout`` = 0 until the logic leaves reset and then receives the
-two-cycle ERROR response. A transfer still waiting when the fabric logic enters
-reset is abandoned. The first transfer whose address phase ends after that
+of a transfer whose address phase ended in reset. Such a transfer is held
+with ``ahb_hreadyout`` = 0 for one cycle and then receives the two-cycle
+ERROR response, whether or not the logic has left reset by then. The raw
+reset reaches no output directly, because it is asynchronous to every
+register behind the ports. A transfer still waiting when the fabric logic
+enters reset is abandoned. The first transfer whose address phase ends after that
 is served normally.
 
 6.4 Test mode

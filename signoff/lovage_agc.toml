@@ -81,12 +81,10 @@ reason = "held address, data and read snapshot, stable while the request or ackn
 # command runs in. Generators write a file beside their target and move it
 # into place, so that a linked build file is replaced and never written.
 # The reset run synthesizes the planted RTL before it simulates the netlist.
-# Its power-up run fails on the present RTL (signoff/pending), so the fault
-# runs the three reset orders alone, which pass without it.
 [[fault]]
 name    = "reset_xcheck_valid_without_reset"
 patch   = "tests/faults/res_valid_no_reset.patch"
-command = "make reset-xcheck XCHECK_POWERUP="
+command = "make reset-xcheck"
 says    = "res0_valid is x"
 needs   = ["build/lovage_agc/synth/lovage_agc.v"]
 
