@@ -118,10 +118,11 @@ PLACED_NETLIST := $(BUILD_DIR)/place_detail/$(DESIGN).v
 
 FLOORPLAN_CHAINS ?= $(BUILD_DIR)/scan_stitch/scan_chains.tsv
 FLOORPLAN_CHAIN_MAX ?= 0
+FLOORPLAN_START ?=
 
 check_floorplan: $(PLACE_DETAIL_DONE)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) \
-	    --settings flow/settings.tcl --chains $(FLOORPLAN_CHAINS) --chain-max $(FLOORPLAN_CHAIN_MAX)
+	    --settings flow/settings.tcl --chains $(FLOORPLAN_CHAINS) --chain-max $(FLOORPLAN_CHAIN_MAX) $(FLOORPLAN_START)
 
 # Constraints and taps of the placed design in every mode and corner. It fails
 # on an unconstrained endpoint or a constraint that matches nothing.

@@ -6,7 +6,8 @@ ECO_CHECK_DIR := $(ECO_DIR)/checks
 ECO_CHECKS     = $(OWN_CHECKS) pin-distance port-skew sample-setup
 
 # The ECO's segments use the 10% spare of the chains, so its chains are held
-# to the specification's 500 flops (Lovage-AGC Plan, section 10.6).
+# to the specification's 500 flops (Lovage-AGC Plan, section 10.6). Its
+# utilization counts the start's placement and the cells that it added.
 # The ECO starts from release 1.1's routed block, so the stamps of the flow's
 # earlier stages never stand in its folder. The recursive calls take them as
 # made (-o) and read the ECO's own files instead. The reset run takes the
@@ -15,6 +16,7 @@ ECO_CHECK_FLAGS = -o $(ECO_DIR)/place_detail/.inputs-$(PLACE_DETAIL_HASH) -o $(E
     BUILD_DIR=$(ECO_DIR) CHECK_DIR=$(ECO_CHECK_DIR) \
     CHECK_RTL_DIR=$(ECO_SRC)/rtl CHECK_BENCH_DIR=$(ECO_SRC)/tb CHECK_MODEL_DIR=$(ECO_SRC)/model \
     PLACED_DEF=$(ECO_DIR)/eco/$(DESIGN).def FLOORPLAN_CHAINS=$(ECO_DIR)/eco/scan_chains.tsv FLOORPLAN_CHAIN_MAX=500 \
+    FLOORPLAN_START="--placed-start $(BUILD_DIR)/place_detail/$(DESIGN).def --routed-start $(BUILD_DIR)/eco/$(DESIGN).def" \
     SCAN_TABLE=$(ECO_DIR)/eco/scan_chains.tsv ROUTE_LOG=$(ECO_DIR)/eco/eco.log \
     CLOCK_CHECK_DB=$(ECO_DIR)/eco/$(DESIGN).odb GAIN_TABLE_PLUSARGS=+gain_latency=9 \
     XCHECK_SYNTH_DIR=$(ECO_DIR)/synth XCHECK_SYNTH_DONE=$(ECO_SYNTH_DONE)

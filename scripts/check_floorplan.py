@@ -222,10 +222,21 @@ def check(arguments, failures):
     failures.item("outline ratio", abs(width / height - aspect) <= 0.01 * aspect,
                   f"core {width:.2f} x {height:.2f} um, ratio {width / height:.3f} against {aspect}")
 
-    # Utilization
+    # Utilization. After an ECO on a routed start, the placed design is the
+    # start's placement and the cells that the ECO added, since the start's
+    # clock tree and repair cells were never part of the placed figure.
+    counted = design["components"]
+    added = 0
+    if arguments.placed_start:
+        counted = dict(read_def(arguments.placed_start)["components"])
+        found = read_def(arguments.routed_start)["components"]
+        for name, component in design["components"].items():
+            if name not in found and not EXCLUDED.match(component[0]):
+                counted[name] = component
+                added += 1
     cells = taps = macros = 0.0
     unplaced = []
-    for name, (master, location) in design["components"].items():
+    for name, (master, location) in counted.items():
         if master not in sizes:
             raise RuntimeError(f"no LEF size for {master}")
         area = sizes[master][0] * sizes[master][1]
@@ -239,8 +250,10 @@ def check(arguments, failures):
             cells += area
     utilization = 100.0 * (cells + taps + macros) / (width * height)
     target = float(settings["target_utilization"])
+    source = f", start placed and {added} cells added" if arguments.placed_start else ""
     failures.item("utilization", abs(utilization - target) <= 2.0,
-                  f"{utilization:.1f}% (cells {cells:.0f}, taps {taps:.0f}, macros {macros:.0f} um2) against {target}% +/- 2")
+                  f"{utilization:.1f}% (cells {cells:.0f}, taps {taps:.0f}, macros {macros:.0f} um2{source}) "
+                  f"against {target}% +/- 2")
     failures.item("placed", not unplaced, f"{len(unplaced)} unplaced instances")
 
     # Macros
@@ -377,7 +390,11 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--chain-max", type=int, default=0,
                         help="longest chain allowed, in place of the flow's scan_max_length")
+    parser.add_argument("--placed-start", help="placed DEF of the routed start of an ECO")
+    parser.add_argument("--routed-start", help="routed DEF of that start, as the ECO found it")
     arguments = parser.parse_args()
+    if bool(arguments.placed_start) != bool(arguments.routed_start):
+        parser.error("--placed-start and --routed-start go together")
     failures = Failures()
     try:
         check(arguments, failures)

@@ -174,7 +174,8 @@ name    = "check_floorplan_sram_unmirrored"
 build   = "python3 tests/faults/macro_unmirrored_def.py build/lovage_agc_eco/eco/lovage_agc.def build/lovage_agc_eco/eco/lovage_agc.def"
 command = "make eco-checks ECO_CHECKS=check_floorplan"
 says    = "gen_link[0].u_capture.gen_chain[0].u_ram.u_macro is N, not FN"
-needs   = ["build/lovage_agc_eco/eco/lovage_agc.def", "build/lovage_agc_eco/eco/scan_chains.tsv"]
+needs   = ["build/lovage_agc_eco/eco/lovage_agc.def", "build/lovage_agc_eco/eco/scan_chains.tsv",
+           "build/lovage_agc/place_detail/lovage_agc.def", "build/lovage_agc/eco/lovage_agc.def"]
 
 [[fault]]
 name    = "check_route_router_violations"
