@@ -379,8 +379,10 @@ core. The fabric logic enters reset at the second fabric clock edge after
 ``rst_fabric_n`` rises. From the third edge after the fall until it leaves
 reset, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, except in the data phase
 of a transfer whose address phase ended in reset. Such a transfer is held
-with ``ahb_hreadyout`` = 0 for one cycle and then receives the two-cycle
-ERROR response, whether or not the logic has left reset by then. The raw
+with ``ahb_hreadyout`` = 0 and then receives the two-cycle ERROR response.
+The hold lasts until the logic leaves reset, or two cycles when the reset
+synchronizer still holds the reset at their end, as it does while
+``rst_fabric_n`` is low and until the second fabric edge after it rises. The raw
 reset reaches no output directly, because it is asynchronous to every
 register behind the ports. A transfer still waiting when the fabric logic
 enters reset is abandoned. The first transfer whose address phase ends after that
