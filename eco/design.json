@@ -57,9 +57,9 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=one_link",
+      "+test=one_link +then=clip_config_write",
       "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=fabric_reset +then=detect_config_write",
       "+test=both_reset +verilator+rand+reset+2 +verilator+seed+11",
       "+test=backpressure",
       "+test=registers +then=table_write",
