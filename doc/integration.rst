@@ -16,16 +16,24 @@ access point from a single instance. Its function, ports and registers are
 given in the Lovage-AGC Plan and the Lovage-AGC Interface Specification. This
 document gives what the chip needs to place, clock, power and test it.
 
-The figures below come from release 1.2, the ECO of runs 26 and 27 on
-release 1.1's block, which ``make eco-gds THREADS=8`` builds from commit
-c94d6da and later ones, unless another run is named. Release 1.2 adds a
-register stage at the sample pins, so the block behaves as release 1.1 does
-with the sample buses delayed by one core cycle (Lovage-AGC Plan, chapter 10).
-Its flow figures are setup +21.9 ps and hold +29.6 ps at the slow corner,
-setup +152.4 ps and hold +4.6 ps at the fast corner, shift-mode hold +4.6 ps,
-no router violation and no global-route overflow, a routed insertion delay of
-363.2 ps and a skew of 52.8 ps. Section 7 says what is still open. Release
-1.1's figures (run 24) stand where a statement names release 1.1.
+The figures below come from release 1.2 as the present commit builds it,
+unless another run is named: release 1.1's sources with the two mends of
+run 28, laid out by the flow, and the ECO of release 1.2 on that block,
+which ``make gds eco-gds THREADS=8`` builds from commit c31c5cb (runs 28 and
+29). Release 1.2 adds a register stage at the sample pins, so the block
+behaves as release 1.1 does with the sample buses delayed by one core cycle
+(Lovage-AGC Plan, chapter 10). Its flow figures are setup +7.6 ps and hold
++27.9 ps at the slow corner, setup +151.0 ps and hold +8.2 ps at the fast
+corner, shift-mode hold +8.2 ps, no router violation and no global-route
+overflow, a routed insertion delay of 370.0 ps and a skew of 44.8 ps.
+
+A figure that names run 24, 25 or 26 was measured on an earlier block,
+release 1.1's of commit c7916c2 or the ECO of commit c94d6da, and was not
+measured again on the present one. These are the clock arrivals and
+reference registers of section 3.2, the abstract and timing-model
+comparisons of section 2, the feed points and drop of section 5.2 where
+run 24 is named, and the power of section 5.3. Section 7 says what is
+still open.
 
 The hand-off views are listed in the following table. ``make eco-views``
 writes those of release 1.2 from the ECO's routed database into
@@ -207,12 +215,16 @@ SRAM clocks   fast    12          201.9 ps      194.2, 207.7 ps
 ============  ======  ==========  ============  ==================
 
 The 291 pin registers of release 1.2 are the registers of the sample ports.
-They are clocked some 10 ps ahead of the other port registers on purpose, to
-shorten the hold delay that the sample inputs need, at 310 to 349 ps at the
-slow corner and 204 to 223 ps at the fast corner (run 26's record, on the
-flow's extracted wires). The port-register skew is 24.9, 15.1 and 14.4 ps at
-the slow, typical and fast corners (``make eco-checks
-ECO_CHECKS=port-skew``), against the specification's 31.25 ps.
+The stage aims their clock 10 ps ahead of the other port registers' mean at
+the fast corner, to shorten the hold delay that the sample inputs need, and
+at that mean at the slow corner. Their branches lie 1.6 to 19.5 ps before
+the mean at the slow corner and from 1.0 ps before to 7.9 ps after it at the
+fast corner (run 28, on the flow's extracted wires), since a delay buffer
+cannot move the two corners by the ratio in which the branches miss them.
+The port-register skew
+is 19.5, 17.0 and 17.9 ps at the slow, typical and fast corners
+(``make eco-checks ECO_CHECKS=port-skew``, run 29), against the release's
+28 ps.
 
 The spine must deliver ``clk_core`` so that 341.3 ps after the pin at the slow
 corner, and 214.2 ps at the fast one, lines up with the clock of the logic
@@ -436,17 +448,14 @@ netlist of run 24, and every chain shifted intact.
 7. Open items and estimates
 ===========================
 
-Release 1.2 is not signed off yet. The whole sign-off run with ``--record``
-on the ECO's block of commit c94d6da failed its slack check on five
-sample inputs that missed hold at the fast corner by up to 0.75 ps (run 27's
-record, section 1), and its clocks check on a slew of 94.5 ps at the typical
-corner at 210 pin-stage registers (limit 60 ps), which ``signoff/pending``
-lists. On the block of commit aef68e5, whose pin inputs keep 10 ps of hold in
-the flow, sign-off's slack check passed, and a whole run and the release run
-remain to be made. The paths from ``smpL_valid`` to the
-enables of the pin-stage clock gates keep about 74 ps of setup in the flow,
-against the release's target of 100 ps (run 26's record, section 3). Release
-1.1's block is signed off (run 24's record, section 2, and run 25's).
+Release 1.2 is not signed off. The whole sign-off run with ``--record`` on
+the block of commit c31c5cb passed 27 checks, failed clocks and faults on
+two stale rows of ``signoff/pending`` and one fault's expected text, which
+commit 43aabd7 mends, and left open the ECO's goal of at least +18.3 ps of
+setup, at +10.6 ps (run 29's record, section 1). The sample inputs keep
++70.9 ps of setup in the flow, 49 of 291 paths below the release's target
+of +100 ps (run 29's record, section 2). Release 1.1's block of commit
+c7916c2 is signed off (run 24's record, section 2, and run 25's).
 
 The following were not checked for the chip.
 
@@ -460,7 +469,6 @@ The following were not checked for the chip.
 - The views in a top. No top has read them. The timing models of release 1.1
   were compared with that block's own timing at zero input transition and
   load (run 25's record, section 4), and those of release 1.2 not at all.
-- The power of release 1.2 by workload, which was not measured.
 
 The following figures rest on the typical-only view of the SRAM or on
 assumed inputs and are estimates.

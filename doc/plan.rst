@@ -1152,7 +1152,7 @@ Triggering strobe to changed ``gainL_code``   8             9             12
 Search (section 4.3) to ``resL_valid``        at most       at most       5,400
                                               5,400         5,400
 Longest search of the workload run            4,402         4,403
-                                              (run 24)      (run 27)
+                                              (run 24)      (run 29)
 ============================================  ============  ============  ======
 
 Every latency from the sample pins grows by one cycle. The search bound of
@@ -1175,6 +1175,13 @@ leaves the room near the pins to the flops. No cell of release 1.1 moves or is
 removed. The ECO places each new cell in the nearest free sites itself, with a
 free site on each side for the router's pin access, because the legalizer
 moved cells of release 1.1 by a site or two to make room.
+
+The register takes the output of the pin's input buffer, which stands at
+the edge. Timing repair of the start can replace that buffer by one far
+inside the block, beside release 1.1's port register, and a pin whose
+buffer stands more than 10 um from it is cut at its own net instead, so
+that the register takes the pin directly and the far buffer repeats the
+register's output, which has the whole cycle (36 pins in run 28's block).
 
 The sample pins form three clusters on the west edge. They are given in the
 following table from run 24's database.
@@ -1202,9 +1209,10 @@ stand in the same strip and fit in the remaining space.
 
 The pin registers of one link within one cluster share a clock gate, a copy
 of the RTL's single gate ``u_gate_pin`` with the same enable and ``scan_en``
-on its test input, and at most 24 registers a gate. This gives fifteen gates,
-three in the south-west cluster, five in the middle cluster and seven in the north
-cluster. Each gate has its own enable gate (strobe or reset) beside it, whose
+on its test input, and at most 24 registers a gate. This gave fourteen gates
+in run 28's block. Each gate is an ICGx5, whose output transition at 24
+registers and up to 20 um of wire stays below the 60 ps slew limit, where
+an ICGx2 gave 94.5 ps. Each gate has its own enable gate (strobe or reset) beside it, whose
 reset input comes from the reset tree's net that is nearest in depth and
 distance, because the last nets of the tree at the west edge arrive some
 700 ps into the cycle, too late for a gate's enable. Clock gates are proved as enables, so the
@@ -1275,9 +1283,15 @@ time of about 8 ps in delay, about 40 ps at the fast corner for a register
 at the mean. The same delay costs about three times as much at the slow
 corner, out of the 355 ps, and the sample inputs must keep 100 ps of setup
 there. The pin registers are therefore aimed 10 ps ahead of the mean of the
-other port registers, which moves the port mean by about 5 ps and keeps
-every port register within 20 ps of it, and each input takes the kit's hold
-cells that cover its own miss, sized from the extracted wires. The repair
+other port registers at the fast corner, and at that mean at the slow
+corner, where a lead costs setup and buys no hold. Each input takes the
+kit's hold cells that cover its own miss, sized from the extracted wires.
+A delay buffer adds about 16 ps at the slow corner and 11 ps at the fast
+one, while the branches miss the slow corner by about three times as much
+as the fast one, so no count meets both targets. Each branch takes the
+count whose errors at the two corners have the least sum of squares, which
+in run 28's block put the branches 1.6 to 19.5 ps before the mean at the
+slow corner and from 1.0 ps before to 7.9 ps after it at the fast corner. The repair
 is then kept off those inputs, because it added two or three buffers more
 for 30 ps of extra margin. The gate enables from ``smpL_valid`` are short
 paths too, and the repair covers their hold. The path from the pin stage to the port stage keeps the wire
@@ -1293,11 +1307,11 @@ The 291 new scan flops are split in pin order into six segments, three of
 flop takes that member's scan output net, and the next member takes the
 segment's last QN.
 
-In run 24 the 43 core chains hold 445 flops each, one of them 444, so the
-six chains grow to at most 445 + 49 = 494 flops, against the specification's
-500. This uses most of the 10% spare of section 8, which set K. The spare
+In run 28's start the 43 core chains hold at most 448 flops, so the six
+chains grow to at most 497 flops, against the specification's 500. This uses most of the 10% spare of section 8, which set K. The spare
 cannot be kept, because the pins, and with them K = 44, are frozen, and the
-19,134 + 291 = 19,425 core flops over 43 chains average 452 flops.
+19,233 + 291 = 19,524 core flops of run 28's block over 43 chains average 454
+flops.
 
 A flop stores its value inverted when its position on the chain is odd. A
 segment of 49 flops changes the parity of every later position on its

@@ -23,25 +23,51 @@ DEADBAND and MAX_STEP at one edge, INIT_INDEX serves only the return to
 LISTEN, and SEARCH_CONFIG's offset serves the lock and its ratio the
 first-path choice, each decision from one field.
 
+Two directed cases of the test patch cover the first fault. The case
+``clip_config_write`` writes CLIP_CONFIG 0x0905 over 0x0304 with the data
+phase ending from 10 cycles before to 6 cycles after the strobe of the
+fourth clip sample, 17 points, and accepts only the old register's step
+(code 34) or the new one's (code 22 after the fifth clip sample). The case
+``detect_config_write`` writes DETECT_CONFIG 0xFFFF011F over 0x00000F00
+from 2 cycles before to 16 cycles after the strobe of window w's last
+sample, 19 points, and accepts no lock on window w. They follow the runs
+``one_link`` and ``fabric_reset`` and add about 0.9 s to the bench. On the
+RTL of commit 6bcb13a both fail:
+
+.. code-block:: text
+
+   ERROR ... link 0 CLIP_CONFIG written -3 cycles from the fourth clip sample gives code 22
+         at strobe of sample 14 + 9 ... expected code 34 at the fourth clip sample (old value)
+         or code 22 at the fifth (new value)
+   ERROR ... link 0 locks on window 30 with DETECT_CONFIG written 7 cycles after its last
+         strobe: STATE 1 SEARCHING 1 LOCK_COUNT 5 to 6, expected no lock under either value
+
+The faulty RTL locks for writes 2 to 12 cycles after the strobe in release
+1.2, wider than the 7 to 9 cycles first seen. On the mended RTL of commit
+d9507cf both pass, with 10 points taking the old CLIP_CONFIG and 7 the new
+one, and the same held in the four-state simulator and at two other clock
+phases. The whole patched bench passed on that RTL (16 of 16), and run 29's
+sign-off bench runs them on the kept RTL.
+
 Bus state through a fabric reset. The bus held a transfer that ended in
 reset until the logic left reset, and kept RESET_HOLD through the reset
 with no reset value, so a power-up RESET_HOLD answered an ERROR that
-belonged to no transfer. Three forms were tried before the one that stands:
+belonged to no transfer. Three forms were tried, and the third stands:
 
-====  ===========================================  ==============================================
-Form  Change                                       Result
-====  ===========================================  ==============================================
-1     The first cycle of a reset ignores the old   The power-up run of reset-xcheck on the
-      state (d9507cf)                               netlist fails as before, since the first-cycle
-                                                   flag powers up too
-2     A transfer ending in reset is held one       Bench fabric_reset fails: "SEARCH_CONFIG after
-      cycle and refused at once (8725a43)          a fabric reset: ERROR 00000000, expected the
-                                                   core's 0008005a", the transfer queued behind
-                                                   one that ended in the reset's tail is refused
-3     Held until the logic leaves reset once the   Bench 16 of 16, reset-xcheck 4 of 4 runs,
-      synchronizer has released, two cycles and    the power-up run included
-      an ERROR before that (243c741)
-====  ===========================================  ==============================================
+====  ============================================  ==================================================
+Form  Change                                        Result
+====  ============================================  ==================================================
+1     The first cycle of a reset ignores the old    The power-up run of reset-xcheck on the netlist
+      state (d9507cf)                               fails as before, since the first-cycle flag powers
+                                                    up too
+2     A transfer ending in reset is held one cycle  Bench fabric_reset fails ("SEARCH_CONFIG after a
+      and refused at once (8725a43)                 fabric reset: ERROR 00000000, expected the core's
+                                                    0008005a"), because the transfer queued behind one
+                                                    that ended in the reset's tail is refused too
+3     Held until the logic leaves reset once the    Bench 16 of 16, reset-xcheck 4 of 4 runs, the
+      synchronizer has released, two cycles and an  power-up run included
+      ERROR before that (243c741)
+====  ============================================  ==================================================
 
 No register can tell a power-up RESET_HOLD from a transfer held since the
 first cycle of a reset that is already on at power-up, because every
@@ -103,22 +129,22 @@ release 1.1's port registers, so the pin registers took their data back
 across the block. Those pins are now cut at their own net. The branch
 balance, which took the larger of the two corners' errors, left five sinks
 25 ps early at the slow corner, because the branches run three times as
-early there as at the fast corner; it now takes the least sum of squares
+early there as at the fast corner. It now takes the least sum of squares
 and keeps the 10 ps lead at the fast corner alone. The pin-stage gates are
 ICGx5, for the clock slew that sign-off read at 94.5 ps (run 27).
 
-======================================  ===========  ===========  ===========
-ECO, flow figures                       First try    Cut, balance Kept block
-======================================  ===========  ===========  ===========
-Start's setup                           +19.8 ps     +19.8 ps     +7.6 ps
-Setup, slow corner                      -26.7 ps     +19.9 ps     +7.6 ps
-Hold, fast corner                       +10.8 ps     +9.4 ps      +8.2 ps
-Pin-stage sinks against the others,     -26 to -0.5  -12.4 to     see run 29
-slow                                                 -0.5 ps
-Sample inputs' worst setup              n/a          +79.9 ps     +70.9 ps
-Core skew                               51.2 ps      43.8 ps      44.8 ps
-Cells added, start cells moved          1,241, 0     1,300, 0     1,290, 0
-======================================  ===========  ===========  ===========
+==================================  ================  ================  ================
+ECO, flow figures                   First try         Cut, balance      Kept block
+==================================  ================  ================  ================
+Start's setup                       +19.8 ps          +19.8 ps          +7.6 ps
+Setup, slow corner                  -26.7 ps          +19.9 ps          +7.6 ps
+Hold, fast corner                   +10.8 ps          +9.4 ps           +8.2 ps
+Pin-stage branches against the      -26.0 to -0.5 ps  -12.4 to -0.5 ps  -19.5 to -1.6 ps
+other port registers, slow corner
+Sample inputs' worst setup          n/a               +79.9 ps          +70.9 ps
+Core skew                           51.2 ps           43.8 ps           44.8 ps
+Cells added, start cells moved      1,241, 0          1,300, 0          1,290, 0
+==================================  ================  ================  ================
 
 The kept block is the one that ``make eco-gds THREADS=8`` builds from
 commit c31c5cb. Its chains hold at most 497 flops, its farthest pin

@@ -50,6 +50,8 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 25      Release run of release 1.1     ECO, GDS        23.6      0.0          12.0      1 edge      0      35,119
 26      Release 1.2 pin-stage ECO      ECO, GDS        21.9      0.0          4.6       0           0      35,305
 27      Release 1.2 sign-off           ECO, GDS        21.9      0.0          4.6       0           0      35,305
+28      Mended RTL, ECO again          ECO, GDS        7.6       0.0          8.2       0           0      35,666
+29      Release 1.2 sign-off, mended   ECO, GDS        7.6       0.0          8.2       0           0      35,666
 ======  =============================  ==============  ========  ===========  ========  ==========  =====  ===============
 
 2. Records
@@ -115,3 +117,8 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
   strobe paths to the new clock gates.
 - 27_release_1_2_signoff.rst: the recorded sign-off run on the ECO's block,
   the own checks on it, and its power against release 1.1.
+- 28_mended_rtl.rst: the two RTL mends and their tests, the forms of the bus
+  mend, the synthesis of the mended RTL, and the ECO on release 1.1's new
+  block.
+- 29_release_1_2_signoff_mended.rst: the recorded sign-off run and the own
+  checks on that block, and CI from a clean clone.
