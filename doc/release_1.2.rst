@@ -15,22 +15,30 @@ stage within 20 um of the pin, and the sample-port registers of release 1.1
 become the second stage in the link channels. The block behaves as release
 1.1 does with the sample buses delayed by one core cycle, so the gain code
 follows its triggering strobe by 9 cycles instead of 8 and a record follows
-its last sample by one cycle more (Lovage-AGC Plan, chapter 10). Release
-1.1's RTL and scripts are not changed. The RTL and test changes are patches in
-``eco/``, which make applies to a copy of the locked sources, and the ECO is
-the layout stage ``eco/pin_stage.tcl`` on release 1.1's routed database as
-make builds it. The test patch also brings the reference model to the gain
-table rule of the plan (Lovage-AGC Design Review, R-21) and adds a directed
-table-write case, which fails on release 1.0's AGC and passes on release
-1.1's.
+its last sample by one cycle more (Lovage-AGC Plan, chapter 10). The RTL and
+test changes are patches in ``eco/``, which make applies to a copy of the
+sources, and the ECO is the layout stage ``eco/pin_stage.tcl`` on release
+1.1's routed database as make builds it. The test patch also brings the
+reference model to the gain table rule of the plan (Lovage-AGC Design
+Review, R-21), adds a directed table-write case, which fails on release
+1.0's AGC and passes on release 1.1's, and two directed cases of register
+writes across one decision.
 
-The ECO's figures come from runs 26 and 27, the block that ``make eco-gds
-THREADS=8`` builds from commit c94d6da on release 1.1's block, and from
-sign-off's slack check on the block of commit aef68e5. Release 1.1's
-figures come from runs 24 and 25. Release 1.1 is rebuilt with
-``make gds views THREADS=8`` from this commit too, since its sources are
-unchanged, and a rebuild from commit c7916c2 in an empty folder came out
-equal to run 24's block byte for byte (run 26, section 1). Release 1.0 is
+The release carries two mends of release 1.1's RTL, which every build from
+the sources has. The clip step size travels with the clip trigger and
+DET_COUNT with the detection result, so that a write of CLIP_CONFIG or
+DETECT_CONFIG gives each decision either the old or the new register
+(Lovage-AGC Interface Specification, section 4). The bus state no longer
+keeps a power-up value through a fabric reset, and a transfer that ends in
+reset is held until the logic leaves reset once the reset synchronizer has
+released, or for two cycles before that, and refused (Lovage-AGC Interface
+Specification, section 6.3).
+
+The figures of release 1.2 come from runs 28 and 29, on the block that
+``make gds eco-gds THREADS=8`` builds from commit c31c5cb, where release
+1.1's block is built from the mended RTL. Release 1.1's figures come from
+runs 24 and 25, on its block of commit c7916c2, which is rebuilt with
+``git checkout c7916c2`` and ``make gds views THREADS=8``. Release 1.0 is
 rebuilt from commit e3fed4c.
 
 2. Release 1.1 against release 1.2
@@ -38,87 +46,84 @@ rebuilt from commit e3fed4c.
 
 The figures of both releases are given in the following table. Slack and
 port-register skew are the flow's on extracted wires unless marked as
-sign-off's. Power is at the typical corner with the activity of the bench's
-three workloads on the routed netlist. Every figure that involves the sample
-buffers rests on their typical-only view and is an estimate.
+sign-off's. Every figure that involves the sample buffers rests on their
+typical-only view and is an estimate.
 
-========================================  ==============  ==============  ===================
-Figure                                    Release 1.1     Release 1.2     Limit or target
-========================================  ==============  ==============  ===================
-Setup at sign-off, slow corner            +18.3 ps        +22.1 ps        not below +18.3 ps
-Hold at sign-off                          +11.4 ps        +6.0 ps         0 ps
-Setup, flow, worst                        +23.6 ps        +21.9 ps
-Setup, flow, strobe to pin-stage gates    n/a             +73.9 ps        +100 ps
-Setup, flow, sample data inputs           +24.1 ps        +94.8 ps, 2     +100 ps
-                                                          below 100
-Hold, flow, fast corner and shift mode    +12.0 ps        +4.6 ps
-Port-register skew, flow, SS / TT / FF    21.0 / 21.5 /   24.9 / 15.1 /   28 ps
-                                          23.2 ps         14.4 ps
-Port-register skew, sign-off, SS / TT /   25.6 / 27.7 /   30.1 / 16.6 /   28 ps (1.2), 31.25
-FF                                        30.9 ps         17.6 ps         ps
-Pin registers farther than 20 um          276 of 291      0 (15.4 um)     0
-Cells added, removed, moved               n/a             1,244, 0, 0
-Standard cells, routed                    123,160         124,404
-Core insertion delay, routed              362.7 ps        363.2 ps        380 ps
-Core clock skew, routed                   49.6 ps         52.8 ps         60 ps
-Global-route overflow                     1 track         0               0
-Gated share of clk_core flops             99.85%          99.84%          92%
-SLVT share of cells                       12.39%          12.76%          32%
-Gain code after triggering strobe         8 cycles        9 cycles        12 cycles
-Longest search, last sample to record     4,402           4,403           5,400
-Mutants caught, general and control       28 of 30,       28 of 30,       26 of 30,
-                                          20 of 20        20 of 20        14 of 20
-Line and branch coverage                  99.5%, 99.4%    99.5%, 99.4%    90%
-Static IR drop, worst rail                1.80%           1.83%           2.5%
-Power by workload, ratios                 13.5%, 42.6%    not run         18%, 48%
-========================================  ==============  ==============  ===================
+==========================================  =====================  ========================  =====================
+Figure                                      Release 1.1            Release 1.2               Limit or target
+==========================================  =====================  ========================  =====================
+Setup at sign-off, slow corner              +18.3 ps               +10.6 ps                  not below +18.3 ps
+Hold at sign-off                            +11.4 ps               +6.6 ps                   0 ps
+Setup, flow, worst                          +23.6 ps               +7.6 ps
+Setup, flow, sample inputs                  +24.1 ps               +70.9 ps, 49 below 100    +100 ps
+Hold, flow, fast corner and shift mode      +12.0 ps               +8.2 ps
+Port-register skew, flow, SS / TT / FF      21.0 / 21.5 / 23.2 ps  19.5 / 17.0 / 17.9 ps     28 ps
+Port-register skew, sign-off, SS / TT / FF  25.6 / 27.7 / 30.9 ps  26.2 / 15.8 / 19.4 ps     28 ps (1.2), 31.25 ps
+Clock slew at sign-off, typical corner      within 60 ps           49.6 ps                   60 ps
+Pin registers farther than 20 um            276 of 291             0 (12.8 um)               0
+Cells added, removed, moved                 n/a                    1,290, 0, 0
+Standard cells, routed                      123,160                129,076
+Core insertion delay, routed                362.7 ps               370.0 ps                  380 ps
+Core clock skew, routed                     49.6 ps                44.8 ps                   60 ps
+Global-route overflow                       1 track                0                         0
+Gated share of clk_core flops               99.85%                 99.84%                    92%
+SLVT share of cells                         12.39%                 18.61%                    32%
+Gain code after triggering strobe           8 cycles               9 cycles                  12 cycles
+Longest search, last sample to record       4,402                  4,403                     5,400
+Mutants caught, general and control         28 of 30, 20 of 20     28 of 30, 20 of 20        26 of 30, 14 of 20
+Line and branch coverage                    99.5%, 99.4%           99.4%, 99.2%              90%
+Static IR drop, worst rail                  1.80%                  1.93%                     2.5%
+Power by workload, ratios                   13.5%, 42.6%           14.7%, 43.3%                   18%, 48%
+==========================================  =====================  ========================  =====================
 
-Release 1.1's figures are those of runs 24 and 25. Release 1.2's flow figures,
-its own checks and its figures of the whole sign-off run are those of runs 26
-and 27 on the block of commit c94d6da. The sign-off setup and hold are those
-of sign-off's slack check on the block of commit aef68e5, which differs from
-it only in the pin inputs' hold cells (620 against 586, run 27, section 1).
-Power by workload and the power ratios were not measured on the ECO, so the
-power of the added stage (291 registers, 15 clock gates and some 1,250
-cells) is not known. The idle toggles were not measured on it either.
+Release 1.1's figures are those of runs 24 and 25 on its block of commit
+c7916c2. Release 1.2's flow figures are those of run 28 and its sign-off
+and own-check figures those of run 29, all on the block of commit c31c5cb.
+The start of that block, release 1.1's sources with the mends, closes at
++7.6 ps where release 1.1's block closed at +23.6 ps, and SLVT cells grew
+with it, because synthesis read the bus inputs out of reach and relaxed
+the clock (run 28, section 2).
 
 3. Known limitations
 ====================
 
-Release 1.2 is not signed off. The whole sign-off run with ``--record`` on the
-block of commit c94d6da passed 26 checks and failed four (run 27, section
-1). Five sample inputs of link 1 missed hold at the fast corner by up to
-0.75 ps. The pin inputs now keep 10 ps of hold in the flow (commit aef68e5),
-and sign-off's slack check on that block passed. The clock slew at 210
-pin-stage registers is 94.5 ps at the typical corner against 60 ps, because
-each gate drives its 24 registers unbuffered, and ``signoff/pending`` lists
-it. Two faults of the own checks could not be judged and are mended in the
-configuration. The port-register skew at the slow corner is 30.1 ps at
-sign-off, within the specification's 31.25 ps but above the release's 28 ps,
-because the balance leaves the south cluster's registers some 24 ps early.
-A whole recorded run and the release run remain to be made.
+Release 1.2 is not signed off. The whole sign-off run with ``--record`` on
+the block of commit c31c5cb passed 27 checks, failed clocks and faults and
+left the setup goal open (run 29, section 1). The clocks check failed only
+on two rows of ``signoff/pending`` that no longer matched a miss, and the
+faults check on one fault whose expected text named the earlier start's
+overflow. Both are mended (commit 43aabd7). A run of sign-off's slack, clocks, goals
+and faults checks on the same block passed slack again, and its clocks and
+faults checks had not ended when this note was written.
 
 The following limitations hold.
 
-- The paths from ``smpL_valid`` to the enables of the new clock gates keep
-  about 74 ps of setup at the slow corner in the flow, against the target of
-  100 ps for every path from a sample pin. The strobe must reach the gates of
-  its link in every pin cluster, up to 190 um from its pin, and each gate
-  takes it against its own clock, which runs some 80 ps ahead of its
-  registers. Four arrangements of the enable were tried (run 26, section 3).
-  Ungated pin registers with a load-enable multiplexer, which would time the
-  strobe against the registers' clock, were not tried.
-- Each pin input carries one or two SLVT hold cells (620 in all on the block
-  of commit aef68e5, less 31 given back), because the outside launches a sample at the mean arrival
-  with no minimum delay. Sign-off's hold at the fast corner has only a few
-  picoseconds on these paths.
-- The chains that took the new flops hold up to 494 flops. They use the 10%
-  spare that the plan set for the chains (Lovage-AGC Plan, section 10.6), and
-  the floorplan check holds the ECO to the specification's 500.
-- Global routing of release 1.1's block, which the ECO starts from, ended with
-  one track of overflow on one gcell edge. The route check now judges it, so
-  ``make check_route`` fails on release 1.1's block. The ECO's routing ends
-  with none.
+- The worst setup is +10.6 ps at sign-off, against the ECO's goal of not
+  falling below release 1.1's +18.3 ps. The ECO leaves its start's paths as
+  they are, and the start, release 1.1's sources with the two mends,
+  closes at +7.6 ps in the flow, on CFO, detector and lane paths that are
+  already SLVT (run 28, section 2).
+- Every path from a sample pin should keep +100 ps of setup. The sample
+  inputs keep +70.9 ps, with 49 of 291 paths below +100 ps, and the strobe
+  paths to the pin-stage gates +81.1 ps. Each pin input carries SLVT hold
+  cells (626 placed, 24 given back), because the outside launches a sample
+  at the mean arrival with no minimum delay. The branch balance cannot meet
+  the fast corner's lead and the slow corner's mean at once, and it gives
+  the slow corner's port skew the weight (run 28, section 3).
+- A transfer whose address phase ends while ``rst_fabric_n`` is low, or
+  within two fabric edges after it rises, is held for two cycles and
+  refused, not held until the logic leaves reset, because no register can
+  tell such a hold from a power-up state (Lovage-AGC Interface
+  Specification, section 6.3).
+- Power was measured only by the own power-ratios check, at the typical
+  corner (idle 8.60 mW and one link 25.26 mW against 58.32 mW of full load,
+  standard cells). ``make eco-power`` by corner and unit was not run.
+- The chains that took the new flops hold up to 497 flops, against the
+  specification's 500. They use the 10% spare that the plan set for the
+  chains (Lovage-AGC Plan, section 10.6).
+- Global routing of release 1.1's block, which the ECO starts from, ends
+  with four tracks of overflow on four gcell edges, so ``make check_route``
+  fails on release 1.1's block. The ECO's routing ends with none.
 - The macro inputs still carry about a third of release 1.1's hold buffers,
   as in release 1.1.
 - Two mutants of the general draw survive, as in releases 1.0 and 1.1. No
