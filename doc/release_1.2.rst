@@ -93,8 +93,8 @@ left the setup goal open (run 29, section 1). The clocks check failed only
 on two rows of ``signoff/pending`` that no longer matched a miss, and the
 faults check on one fault whose expected text named the earlier start's
 overflow. Both are mended (commit 43aabd7). A run of sign-off's slack, clocks, goals
-and faults checks on the same block passed slack again, and its clocks and
-faults checks had not ended when this note was written.
+and faults checks on the same block then passed slack, clocks and faults,
+and the setup goal stayed open.
 
 The following limitations hold.
 

@@ -46,9 +46,18 @@ removed and the text brought to four tracks (commit 43aabd7). The route
 check on release 1.1's block prints that text (``FAIL  overflow_tracks    4
 on 4 gcell edges in the last global routing``). ``signoff run --only
 slack,clocks,goals,faults -j 12`` on the same block, started at 02:13,
-passed slack again (45 of 45 items), and its clocks, goals and faults
-checks had not ended when this record was written, so the two mends are
-not yet confirmed by sign-off.
+ended at 03:08:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 1118 s
+   PASS  clocks       16 of 16 items passed, 3228 s
+   ERROR goals        2 of 9 items passed, 0 s
+         fail setup_slack_ns: 0.010643 (at least 0.0183) [open: ...]
+   PASS  faults       11 of 11 items passed, 162 s
+
+The goals check errs on the six goals whose figures come from checks that
+the run left out (bench, frozen, size), and the setup goal stays open.
 
 The figures of the run are given in the following table.
 

@@ -41,8 +41,9 @@ left one goal open. The clocks check failed only on two rows of
 gates bring the clock slew to 49.6 ps, and the faults check on one fault
 whose expected text named the overflow of the earlier start. Both are mended
 in commit `43aabd7`. A run of `--only slack,clocks,goals,faults` on the
-same block passed slack again, and its clocks and faults checks had not
-ended when this was written. The ECO's goal of at least +18.3 ps of
+same block then passed slack, clocks (16 of 16) and faults (11 of 11), and
+its goals check could not judge the goals whose figures come from checks
+that it left out. The ECO's goal of at least +18.3 ps of
 setup stays open at +10.6 ps, and the own check sample-setup fails (+70.9
 ps against +100 ps). Release 1.1 stays signed off on its block of commit
 `c7916c2` (runs 24, 25).
