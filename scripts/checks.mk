@@ -28,7 +28,9 @@ checks: reset-xcheck gain-table scan-shift idle-toggles gated-share slvt-share
 # state that survives reset. Each order starts from unknown state and pulses
 # the resets for 10 ns, the first after 20 fabric edges of running clocks. The
 # power-up run lets both resets fall after the first fabric edge, before the
-# synchronizers and ordinary operation can clear the power-up state.
+# synchronizers and ordinary operation can clear the power-up state. The
+# power-on runs hold both resets low from before the first clock edge, in
+# functional mode and in test mode, where a fabric reset follows.
 XCHECK_RTL_DIR    ?= $(CHECK_RTL_DIR)
 XCHECK_SYNTH_DIR  ?= $(BUILD_DIR)/synth
 XCHECK_SYNTH_DONE ?= $(SYNTH_DONE)
@@ -36,7 +38,10 @@ XCHECK_NETLIST     = $(XCHECK_SYNTH_DIR)/$(DESIGN).v
 XCHECK_DIR        ?= $(CHECK_DIR)/reset_xcheck
 XCHECK_ORDERS     ?= both,core,fabric core,fabric,both fabric,core,both
 XCHECK_POWERUP    ?= both
-XCHECK_RUNS        = $(XCHECK_ORDERS) $(addprefix powerup:,$(XCHECK_POWERUP))
+XCHECK_POWERON    ?= both
+XCHECK_TEST       ?= both,fabric
+XCHECK_RUNS        = $(XCHECK_ORDERS) $(addprefix powerup:,$(XCHECK_POWERUP)) \
+                     $(addprefix poweron:,$(XCHECK_POWERON)) $(addprefix poweron-test:,$(XCHECK_TEST))
 XCHECK_PACKAGES    = $(sort $(wildcard $(XCHECK_RTL_DIR)/*_pkg.sv))
 
 reset-xcheck: $(XCHECK_SYNTH_DONE)
@@ -52,8 +57,10 @@ reset-xcheck: $(XCHECK_SYNTH_DONE)
 	status=0; \
 	for run in $(XCHECK_RUNS); do \
 	    case $$run in \
-	        powerup:*) plusargs="+order=$${run#powerup:} +lead=1" ;; \
-	        *)         plusargs="+order=$$run" ;; \
+	        powerup:*)      plusargs="+order=$${run#powerup:} +lead=1" ;; \
+	        poweron:*)      plusargs="+order=$${run#poweron:} +lead=0" ;; \
+	        poweron-test:*) plusargs="+order=$${run#poweron-test:} +lead=0 +test_mode" ;; \
+	        *)              plusargs="+order=$$run" ;; \
 	    esac; \
 	    log=$(XCHECK_DIR)/$$(echo $$run | tr ':' '_').log; \
 	    timeout $(CHECK_TIMEOUT) $(call netlist_sim_command,$(XCHECK_DIR)/files.f,reset_xcheck_tb,$$plusargs) \

@@ -56,6 +56,12 @@ module reset_xcheck_tb;
   logic                   ahb_hreadyout;
   logic                   ahb_hresp;
   logic [SCAN_CHAINS-1:0] scan_out;
+  logic                   test_mode    = 1'b0;
+
+  initial begin
+    if ($test$plusargs("test_mode"))
+      test_mode = 1'b1;
+  end
 
   initial begin
     for (int link = 0; link < 3; link++) begin
@@ -111,7 +117,7 @@ module reset_xcheck_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       ('0),
     .scan_out      (scan_out)
   );
@@ -172,8 +178,10 @@ module reset_xcheck_tb;
   // ---------------------------------------------------------------------------
   // From the third fabric edge after rst_fabric_n falls, ahb_hreadyout is 1
   // and ahb_hresp 0 in every cycle that is not the data phase of a transfer.
-  // The bench starts no transfer near a fall, so none ends its address phase
-  // in reset.
+  // In test mode this holds from the first edge, except after a power-on
+  // fall. The bench starts no transfer near a fall, so none ends its
+  // address phase in reset.
+  int ready_edge       = READY_EDGE;
   bit fabric_fell      = 0;
   bit data_phase       = 0;
   int edges_after_fall = 0;
@@ -194,7 +202,7 @@ module reset_xcheck_tb;
   end
 
   always @(negedge clk_fabric) begin
-    if (fabric_fell && edges_after_fall >= READY_EDGE && !data_phase) begin
+    if (fabric_fell && edges_after_fall >= ready_edge && !data_phase) begin
       idle_checks++;
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
         fail($sformatf("no transfer, but ahb_hreadyout %b and ahb_hresp %b at fabric edge %0d after the fall",
@@ -314,13 +322,23 @@ module reset_xcheck_tb;
   // ---------------------------------------------------------------------------
   // Reset steps
   // ---------------------------------------------------------------------------
-  task automatic pulse(string which);
-    #(0.43ns);
-    $display("NOTE  %0.3f ns: %s reset for %0.1f ns", $realtime, which, RESET_LENGTH);
+  // A power-on reset is low before the first clock edge and lasts
+  // RESET_LENGTH from the first fabric edge.
+  task automatic pulse(string which, bit power_on);
+    if (!power_on)
+      #(0.43ns);
+    $display("NOTE  %0.3f ns: %s reset for %0.1f ns%s, test_mode %b", $realtime, which, RESET_LENGTH,
+             power_on ? " from power-on" : "", test_mode);
     if (which != "fabric")
       rst_core_n = 1'b0;
-    if (which != "core")
-      rst_fabric_n = 1'b0;
+    if (which != "core") begin
+      rst_fabric_n     = 1'b0;
+      fabric_fell      = 1;
+      edges_after_fall = 0;
+      ready_edge = (test_mode && !power_on) ? 1 : READY_EDGE;
+    end
+    if (power_on)
+      @(posedge clk_fabric);
     #(RESET_LENGTH);
     rst_core_n   = 1'b1;
     rst_fabric_n = 1'b1;
@@ -366,20 +384,21 @@ module reset_xcheck_tb;
     // Unknown state with running clocks before the first reset. The fabric
     // reset synchronizer releases within five edges and the bus state machine
     // then leaves any power-up state, so a lead of one edge lets the resets
-    // fall while the power-up state still holds.
+    // fall while the power-up state still holds. A lead of zero is a power-on
+    // reset, low before the first edge of either clock.
     repeat (lead) @(posedge clk_fabric);
     foreach (steps[i]) begin
       if (steps[i] != "both" && steps[i] != "core" && steps[i] != "fabric") begin
         fail($sformatf("unknown step %s", steps[i]));
         break;
       end
-      pulse(steps[i]);
+      pulse(steps[i], i == 0 && lead == 0);
       traffic = core_judged && fabric_judged;
       after_release(steps[i]);
     end
 
-    $display("NOTE  order %s after %0d fabric edges, %0d core and %0d fabric cycles checked, %0d idle bus cycles, %0d gain updates",
-             order, lead, core_checks, fabric_checks, idle_checks, gain_updates);
+    $display("NOTE  order %s after %0d fabric edges, test_mode %b, %0d core and %0d fabric cycles checked, %0d idle bus cycles, %0d gain updates",
+             order, lead, test_mode, core_checks, fabric_checks, idle_checks, gain_updates);
     if (core_checks == 0 || fabric_checks == 0 || idle_checks == 0)
       fail("a domain was never checked");
     if (errors == 0)
