@@ -375,18 +375,19 @@ core keeps running on its configuration, and the core side of the register
 crossing returns to idle once it sees the fabric side idle. A posted write that
 was already completed on the bus before the fabric reset is applied in the
 core. The fabric logic enters reset at the second fabric clock edge after
-``rst_fabric_n`` falls and leaves it 3 to 5 fabric cycles after
+``rst_fabric_n`` falls and leaves it 2 to 4 fabric cycles after
 ``rst_fabric_n`` rises. From the third edge after the fall until it leaves
 reset, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, except in the data phase
-of a transfer whose address phase ended in reset. Such a transfer is held
-with ``ahb_hreadyout`` = 0 and then receives the two-cycle ERROR response.
-The hold lasts until the logic leaves reset, or two cycles when the reset
-synchronizer still holds the reset at their end, as it does while
-``rst_fabric_n`` is low and until the second fabric edge after it rises. The raw
-reset reaches no output directly, because it is asynchronous to every
-register behind the ports. A transfer still waiting when the fabric logic
-enters reset is abandoned. The first transfer whose address phase ends after that
-is served normally.
+of a transfer whose address phase ended in reset. While the reset
+synchronizer holds the reset, as it does while ``rst_fabric_n`` is low and
+until the second fabric edge after it rises, such a transfer is held for one
+cycle with ``ahb_hreadyout`` = 0 and then receives the two-cycle ERROR
+response. A transfer whose address phase ends after that and before the logic
+leaves reset is held until the logic leaves reset and then receives the
+two-cycle ERROR response. The raw reset reaches no output directly, because
+it is asynchronous to every register behind the ports. A transfer still
+waiting when the fabric logic enters reset is abandoned. The first transfer
+whose address phase ends after the logic leaves reset is served normally.
 
 6.4 Test mode
 -------------
@@ -395,7 +396,9 @@ With ``test_mode`` = 1 the reset synchronizers are bypassed and both internal
 resets follow their ports directly, so that the scan tester controls them.
 Nothing else changes, and with ``scan_en`` = 0 the block works as in
 functional operation. The fabric logic is then in reset exactly while
-``rst_fabric_n`` is 0. A transfer whose address phase ends in that time is held
-and answered with the two-cycle ERROR of section 6.3, and a transfer whose
+``rst_fabric_n`` is 0. The bus outputs are as in section 6.3 from the first
+fabric edge after the fall, and after a power-on fall from the third. A
+transfer whose address phase ends in that time is held for one cycle and
+answered with the two-cycle ERROR of section 6.3, and a transfer whose
 address phase ends at the first fabric edge after the rise is served.
 
