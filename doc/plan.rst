@@ -191,8 +191,8 @@ B is a signed sample number. It is negative when a link locks soon after a
 core reset with a negative SEARCH_OFFSET, and the passes then replay buffer
 entries that hold no sample written since the reset. Such a search still ends
 with a record, or with an ABORT record from the guard (section 2.9), which
-carries the CFO and GAINS of the lock, and its INDEX, SATURATED, RANK and
-METRIC are undefined.
+carries the CFO and GAINS of the lock. In a record without ABORT, INDEX,
+SATURATED, RANK and METRIC are undefined.
 
 Derotation. Because C(w) takes the lag-64 product, theta is 64 times the
 offset's phase advance per sample. The phase step is therefore
