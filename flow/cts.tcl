@@ -254,6 +254,23 @@ foreach sink $sinks {
 }
 puts "Tap copies of large gates: $gate_copies"
 
+# Placed for its enable alone, a port gate stood 100 um east of every one of
+# its registers, and its leaf tree of five levels made that link's registers
+# the latest of the block. Each port gate moves to the centre of its loads.
+foreach sink $sinks {
+    set gate [[lindex $sink 2] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || ![port_gate $gate]} continue
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $gate} { lappend loads [inst_center [$iterm getInst]] }
+    }
+    if {![llength $loads]} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 0 }]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
+    puts [format "Port gate %s moves to %.1f %.1f, the centre of %d loads" [$gate getName] $x $y [llength $loads]]
+    place_at $gate $x $y
+}
+
 set sinks  [clock_sinks]
 set load_x [sink_mean $sinks 0]
 set load_y [sink_mean $sinks 1]
@@ -409,7 +426,8 @@ foreach groups $htree {
     foreach group $groups parent $parents {
         foreach node $group {
             set name clock_htree_buffer_${level}_[llength $children_nets]
-            place_buffer $name $htree_buffer [lindex $node 0] [lindex $node 1]
+            set master [expr {$level == $htree_levels ? $tap_buffer : $htree_buffer}]
+            place_buffer $name $master [lindex $node 0] [lindex $node 1]
             connect_pin $parent $name/A
             set net clock_htree_${level}_[llength $children_nets]
             make_net $net
@@ -702,7 +720,7 @@ set_propagated_clock [all_clocks]
 source flow/scan_order.tcl
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $tree_setup_margin
 source flow/hold_cells.tcl
 repair_timing -hold -hold_margin $hold_margin
 
@@ -713,7 +731,7 @@ source flow/modes.tcl
 estimate_parasitics -placement
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
-set repair_setup_margin $setup_margin
+set repair_setup_margin $tree_setup_margin
 source flow/shift_hold.tcl
 detailed_placement
 check_placement -verbose

@@ -34,7 +34,7 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $tree_setup_margin
 source flow/hold_cells.tcl
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -126,6 +126,11 @@ set hold_cell_slow     {HB1xp67_ASAP7_75t_R 28 HB2xp67_ASAP7_75t_R 42 HB3xp67_AS
 set hold_cell_setup    20
 set hold_cell_spare    4
 set setup_margin       0
+# From the clock tree on, setup repair aims past zero by the goal that the
+# routed block must keep at sign-off, because these are the last stages in
+# which the repair can still move and size cells of the start. The eco stage
+# aims further, but can only size cells in place.
+set tree_setup_margin  20
 
 # ---------------------------------------------------------------------------
 # Clock tree
@@ -137,6 +142,10 @@ set setup_margin       0
 set corners            {slow fast}
 set trunk_buffer       BUFx16f_ASAP7_75t_SL
 set htree_buffer       BUFx16f_ASAP7_75t_SL
+# Each tap drives 40 to 60 gates and leaf buffers, up to 140 fF, and with a
+# BUFx16f the gates at the tap saw 100 ps of slew and the latest unpadded
+# branch came within 1 ps of the insertion limit.
+set tap_buffer         BUFx24_ASAP7_75t_SL
 set leaf_buffers       {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set trunk_step         110.0
 set htree_levels       2
