@@ -184,12 +184,12 @@ command = "make eco-checks ECO_CHECKS=check_route"
 says    = "check_route: FAIL 1 items"
 needs   = ["build/lovage_agc_eco/eco/eco.log"]
 
-# Release 1.1's ECO log, whose last global routing left four tracks over
+# Release 1.1's ECO log, whose last global routing left two tracks over
 [[fault]]
 name    = "check_route_overflow"
 build   = "cp build/lovage_agc/eco/eco.log build/lovage_agc_eco/eco/frozen.log && mv build/lovage_agc_eco/eco/frozen.log build/lovage_agc_eco/eco/eco.log"
 command = "make eco-checks ECO_CHECKS=check_route"
-says    = "FAIL  overflow_tracks    4 on 4 gcell edges"
+says    = "FAIL  overflow_tracks    2 on 2 gcell edges"
 needs   = ["build/lovage_agc/eco/eco.log", "build/lovage_agc_eco/eco/eco.log"]
 
 [[fault]]
