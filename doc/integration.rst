@@ -17,23 +17,22 @@ given in the Lovage-AGC Plan and the Lovage-AGC Interface Specification. This
 document gives what the chip needs to place, clock, power and test it.
 
 The figures below come from release 1.2 as the present commit builds it,
-unless another run is named: release 1.1's sources with the two mends of
-run 28, laid out by the flow, and the ECO of release 1.2 on that block,
-which ``make gds eco-gds THREADS=8`` builds from commit c31c5cb (runs 28 and
-29). Release 1.2 adds a register stage at the sample pins, so the block
-behaves as release 1.1 does with the sample buses delayed by one core cycle
-(Lovage-AGC Plan, chapter 10). Its flow figures are setup +7.6 ps and hold
-+27.9 ps at the slow corner, setup +151.0 ps and hold +8.2 ps at the fast
-corner, shift-mode hold +8.2 ps, no router violation and no global-route
-overflow, a routed insertion delay of 370.0 ps and a skew of 44.8 ps.
+unless another run is named: release 1.1's sources with the mends of runs 28
+and 30, laid out by the flow, and the ECO of release 1.2 on that block,
+which ``make gds eco-gds THREADS=8`` builds from commit d935d0a (run 30).
+Release 1.2 adds a register stage at the sample pins, so the block behaves
+as release 1.1 does with the sample buses delayed by one core cycle
+(Lovage-AGC Plan, chapter 10). Its flow figures are setup +23.9 ps and hold
++30.0 ps at the slow corner, setup +145.4 ps and hold +11.7 ps at the fast
+corner, shift-mode hold +11.7 ps, no router violation and no global-route
+overflow, a routed insertion delay of 362.7 ps and a skew of 47.3 ps.
 
 A figure that names run 24, 25 or 26 was measured on an earlier block,
 release 1.1's of commit c7916c2 or the ECO of commit c94d6da, and was not
-measured again on the present one. These are the clock arrivals and
-reference registers of section 3.2, the abstract and timing-model
-comparisons of section 2, the feed points and drop of section 5.2 where
-run 24 is named, and the power of section 5.3. Section 7 says what is
-still open.
+measured again on the present one. These are the abstract and timing-model
+comparisons of section 2, the feed points and drop of section 5.2 where run
+24 is named, and the power of section 5.3. Section 7 says what is still
+open.
 
 The hand-off views are listed in the following table. ``make eco-views``
 writes those of release 1.2 from the ECO's routed database into
@@ -206,33 +205,34 @@ pins are given apart.
 ============  ======  ==========  ============  ==================
 Clock         Corner  Sinks       Mean arrival  Earliest, latest
 ============  ======  ==========  ============  ==================
-clk_core      slow    19,428      341.3 ps      310.4, 363.2 ps
-clk_core      fast    19,428      214.2 ps      203.6, 241.9 ps
-clk_fabric    slow    98          119.1 ps      118.2, 120.0 ps
-clk_fabric    fast    98          79.8 ps       77.4, 81.0 ps
-SRAM clocks   slow    12          323.7 ps      315.9, 330.1 ps
-SRAM clocks   fast    12          201.9 ps      194.2, 207.7 ps
+clk_core      slow    19,527      347.7 ps      328.1, 362.7 ps
+clk_core      fast    19,527      219.1 ps      207.1, 236.3 ps
+clk_fabric    slow    101         108.3 ps      106.4, 108.8 ps
+clk_fabric    fast    101         72.0 ps       69.7, 72.9 ps
+SRAM clocks   slow    12          324.5 ps      315.4, 333.9 ps
+SRAM clocks   fast    12          205.8 ps      197.1, 214.0 ps
 ============  ======  ==========  ============  ==================
 
 The 291 pin registers of release 1.2 are the registers of the sample ports.
 The stage aims their clock 10 ps ahead of the other port registers' mean at
 the fast corner, to shorten the hold delay that the sample inputs need, and
-at that mean at the slow corner. Their branches lie 1.6 to 19.5 ps before
-the mean at the slow corner and from 1.0 ps before to 7.9 ps after it at the
-fast corner (run 28, on the flow's extracted wires), since a delay buffer
-cannot move the two corners by the ratio in which the branches miss them.
+at that mean at the slow corner, within 25 ps of every other port register
+at both corners. Their branches lie from 12.3 ps before to 5.4 ps after the
+mean at the slow corner and 0.7 to 11.5 ps after it at the fast corner
+(run 30, on the flow's extracted wires), since a delay buffer cannot move
+the two corners by the ratio in which the branches miss them.
 The port-register skew
-is 19.5, 17.0 and 17.9 ps at the slow, typical and fast corners
-(``make eco-checks ECO_CHECKS=port-skew``, run 29), against the release's
-28 ps.
+is 13.9, 11.4 and 11.9 ps at the slow, typical and fast corners by the flow
+(``make eco-checks ECO_CHECKS=port-skew``) and 16.0, 16.2 and 18.4 ps at
+sign-off (run 30), against the release's 28 ps.
 
-The spine must deliver ``clk_core`` so that 341.3 ps after the pin at the slow
-corner, and 214.2 ps at the fast one, lines up with the clock of the logic
+The spine must deliver ``clk_core`` so that 347.7 ps after the pin at the slow
+corner, and 219.1 ps at the fast one, lines up with the clock of the logic
 that exchanges data with the block. The port budgets count from the register
 whose arrival is nearest the mean (section 3.3). The constraint files of the
-views name ``gen_link[0].u_detector.gen_chain[2].energy[5]`` for
-``clk_core``, at 341.4 ps (slow) and 214.0 ps (fast), and
-``u_reg_bus.held_wdata[20]`` for ``clk_fabric``, at 118.9 ps and 80.0 ps.
+views name ``gen_link[0].u_capture.gen_chain[0].gen_slot[0].entry[8]`` for
+``clk_core``, at 347.7 ps (slow) and 219.0 ps (fast), and
+``u_reg_bus.held_wdata[22]`` for ``clk_fabric``, at 108.2 ps and 72.0 ps.
 
 The sample buffers are clocked ahead of the registers on purpose, by about
 20 ps at the slow corner and 15 ps at the fast one, which gives the hold of
@@ -299,7 +299,7 @@ Reset             Clears                              Minimum low            Rel
 ``rst_core_n``    Capture, detection, AGC, search,    10 ns (16 clk_core     Core logic 5 to 6 clk_core cycles
                   results, core-side registers        and 4 clk_fabric       after the rise, CORE_IN_RESET 3 to
                                                       cycles)                5 clk_fabric cycles after the rise
-``rst_fabric_n``  Fabric-side registers and the bus   10 ns                  3 to 5 clk_fabric cycles after the
+``rst_fabric_n``  Fabric-side registers and the bus   10 ns                  2 to 4 clk_fabric cycles after the
                   interface                                                  rise
 ================  ==================================  =====================  ====================================
 
@@ -449,13 +449,11 @@ netlist of run 24, and every chain shifted intact.
 ===========================
 
 Release 1.2 is not signed off. The whole sign-off run with ``--record`` on
-the block of commit c31c5cb passed 27 checks, failed clocks and faults on
-two stale rows of ``signoff/pending`` and one fault's expected text, which
-commit 43aabd7 mends, and left open the ECO's goal of at least +18.3 ps of
-setup, at +10.6 ps (run 29's record, section 1). The sample inputs keep
-+70.9 ps of setup in the flow, 49 of 291 paths below the release's target
-of +100 ps (run 29's record, section 2). Release 1.1's block of commit
-c7916c2 is signed off (run 24's record, section 2, and run 25's).
+the block of commit d935d0a passed every check, but the own check
+sample-setup misses the release's +100 ps on one path, +98.5 ps from
+``smp2_data[37]`` (run 30's record, sections 3 and 4). The release run was
+not made. Release 1.1's block of commit c7916c2 is signed off (run 24's
+record, section 2, and run 25's).
 
 The following were not checked for the chip.
 

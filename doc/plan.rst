@@ -604,9 +604,11 @@ lie in two quadrants is copied into each, with the same enable. Each SRAM
 clock pin has a gate of the RTL of its own (section 7.6), which stands at the
 pin and hangs on the nearest tap net in the place of the buffer that release
 1.0 had there, and the few registers on the free clock hang on one register
-leaf buffer at their tap. Each gate that a
-sample port's strobe enables stands beside its registers and hangs on a leaf
-buffer of its own beside the tap buffer. Every branch
+leaf buffer at their tap. Each gate that a sample port's strobe enables is
+placed at the centre of its registers and hangs on a leaf buffer of its own
+beside the tap buffer. The four tap buffers are BUFx24, because each tap net
+carries 40 to 60 gates and leaf buffers (up to 140 fF), which a BUFx16f
+drove with 100 ps of slew. Every branch
 below a tap is then balanced to the latest with delay buffers, which stand
 behind the gate on a gated branch, so that they stop with it. Each tree
 buffer stands midway between a VDD and a VSS strap of M5 that reach its row
@@ -1152,7 +1154,7 @@ Triggering strobe to changed ``gainL_code``   8             9             12
 Search (section 4.3) to ``resL_valid``        at most       at most       5,400
                                               5,400         5,400
 Longest search of the workload run            4,402         4,403
-                                              (run 24)      (run 29)
+                                              (run 24)      (run 30)
 ============================================  ============  ============  ======
 
 Every latency from the sample pins grows by one cycle. The search bound of
@@ -1181,7 +1183,8 @@ the edge. Timing repair of the start can replace that buffer by one far
 inside the block, beside release 1.1's port register, and a pin whose
 buffer stands more than 10 um from it is cut at its own net instead, so
 that the register takes the pin directly and the far buffer repeats the
-register's output, which has the whole cycle (36 pins in run 28's block).
+register's output, which has the whole cycle (15 pins in run 30's block).
+A strobe pin is cut in the same way.
 
 The sample pins form three clusters on the west edge. They are given in the
 following table from run 24's database.
@@ -1210,7 +1213,7 @@ stand in the same strip and fit in the remaining space.
 The pin registers of one link within one cluster share a clock gate, a copy
 of the RTL's single gate ``u_gate_pin`` with the same enable and ``scan_en``
 on its test input, and at most 24 registers a gate. This gave fourteen gates
-in run 28's block. Each gate is an ICGx5, whose output transition at 24
+in run 30's block. Each gate is an ICGx5, whose output transition at 24
 registers and up to 20 um of wire stays below the 60 ps slew limit, where
 an ICGx2 gave 94.5 ps. Each gate has its own enable gate (strobe or reset) beside it, whose
 reset input comes from the reset tree's net that is nearest in depth and
@@ -1284,17 +1287,26 @@ at the mean. The same delay costs about three times as much at the slow
 corner, out of the 355 ps, and the sample inputs must keep 100 ps of setup
 there. The pin registers are therefore aimed 10 ps ahead of the mean of the
 other port registers at the fast corner, and at that mean at the slow
-corner, where a lead costs setup and buys no hold. Each input takes the
-kit's hold cells that cover its own miss, sized from the extracted wires.
-A delay buffer adds about 16 ps at the slow corner and 11 ps at the fast
-one, while the branches miss the slow corner by about three times as much
-as the fast one, so no count meets both targets. Each branch takes the
-count whose errors at the two corners have the least sum of squares, which
-in run 28's block put the branches 1.6 to 19.5 ps before the mean at the
-slow corner and from 1.0 ps before to 7.9 ps after it at the fast corner. The repair
-is then kept off those inputs, because it added two or three buffers more
-for 30 ps of extra margin. The gate enables from ``smpL_valid`` are short
-paths too, and the repair covers their hold. The path from the pin stage to the port stage keeps the wire
+corner, where a lead costs setup and buys no hold. A delay buffer adds about
+20 ps at the slow corner and 11 ps at the fast one, while the branches miss
+the slow corner by about three times as much as the fast one, so no count
+meets both targets. Each branch takes, among the counts that keep it within
+25 ps of every other port register at both corners, the one whose errors at
+the two corners have the least sum of squares. In run 30's block this put
+the branches from 12.3 ps before to 5.4 ps after the mean at the slow corner
+and from 0.7 to 11.5 ps after it at the fast corner.
+
+Each input takes the kit's hold cells that cover its own miss, sized from
+the extracted wires. In place the cells give about a third more than their
+table delay, so once routed each input gives back the cells that it can
+spare and then exchanges each remaining cell for the smallest one of the
+table that still keeps the margin, tried on the routed wires. In run 30's
+block 692 cells were placed, 29 given back and 259 made smaller. The repair
+is kept off those inputs, because it added two or three buffers more for
+30 ps of extra margin. The gate enables from ``smpL_valid`` are short
+paths too, and the repair covers their hold. The strobe reaches the gates of
+far clusters through a repeater at each cluster, and a run of over 80 um
+gets a second repeater half way. The path from the pin stage to the port stage keeps the wire
 and the hold buffers of release 1.1's sample inputs, and gains the 250 ps of
 input budget less the pin register's clock-to-output and inverter delays.
 
@@ -1307,10 +1319,10 @@ The 291 new scan flops are split in pin order into six segments, three of
 flop takes that member's scan output net, and the next member takes the
 segment's last QN.
 
-In run 28's start the 43 core chains hold at most 448 flops, so the six
-chains grow to at most 497 flops, against the specification's 500. This uses most of the 10% spare of section 8, which set K. The spare
+In run 30's start the 43 core chains hold at most 448 flops, so the six
+chains grow to at most 496 flops, against the specification's 500. This uses most of the 10% spare of section 8, which set K. The spare
 cannot be kept, because the pins, and with them K = 44, are frozen, and the
-19,233 + 291 = 19,524 core flops of run 28's block over 43 chains average 454
+19,233 + 291 = 19,524 core flops of run 30's block over 43 chains average 454
 flops.
 
 A flop stores its value inverted when its position on the chain is odd. A

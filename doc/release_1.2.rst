@@ -28,14 +28,16 @@ The release carries two mends of release 1.1's RTL, which every build from
 the sources has. The clip step size travels with the clip trigger and
 DET_COUNT with the detection result, so that a write of CLIP_CONFIG or
 DETECT_CONFIG gives each decision either the old or the new register
-(Lovage-AGC Interface Specification, section 4). The bus state no longer
-keeps a power-up value through a fabric reset, and a transfer that ends in
-reset is held until the logic leaves reset once the reset synchronizer has
-released, or for two cycles before that, and refused (Lovage-AGC Interface
-Specification, section 6.3).
+(Lovage-AGC Interface Specification, section 4). No power-up value of the
+bus state answers a transfer after a fabric reset, a power-on reset
+included. A transfer that ends in reset is held one cycle and refused while
+the reset synchronizer holds the reset, and held until the logic leaves
+reset after it has released, and the fabric logic leaves reset 2 to 4
+cycles after ``rst_fabric_n`` rises (Lovage-AGC Interface Specification,
+sections 6.3 and 6.4).
 
-The figures of release 1.2 come from runs 28 and 29, on the block that
-``make gds eco-gds THREADS=8`` builds from commit c31c5cb, where release
+The figures of release 1.2 come from run 30, on the block that
+``make gds eco-gds THREADS=8`` builds from commit b2c0c1c, where release
 1.1's block is built from the mended RTL. Release 1.1's figures come from
 runs 24 and 25, on its block of commit c7916c2, which is rebuilt with
 ``git checkout c7916c2`` and ``make gds views THREADS=8``. Release 1.0 is
@@ -52,77 +54,64 @@ typical-only view and is an estimate.
 ==========================================  =====================  ========================  =====================
 Figure                                      Release 1.1            Release 1.2               Limit or target
 ==========================================  =====================  ========================  =====================
-Setup at sign-off, slow corner              +18.3 ps               +10.6 ps                  not below +18.3 ps
-Hold at sign-off                            +11.4 ps               +6.6 ps                   0 ps
-Setup, flow, worst                          +23.6 ps               +7.6 ps
-Setup, flow, sample inputs                  +24.1 ps               +70.9 ps, 49 below 100    +100 ps
-Hold, flow, fast corner and shift mode      +12.0 ps               +8.2 ps
-Port-register skew, flow, SS / TT / FF      21.0 / 21.5 / 23.2 ps  19.5 / 17.0 / 17.9 ps     28 ps
-Port-register skew, sign-off, SS / TT / FF  25.6 / 27.7 / 30.9 ps  26.2 / 15.8 / 19.4 ps     28 ps (1.2), 31.25 ps
-Clock slew at sign-off, typical corner      within 60 ps           49.6 ps                   60 ps
-Pin registers farther than 20 um            276 of 291             0 (12.8 um)               0
-Cells added, removed, moved                 n/a                    1,290, 0, 0
-Standard cells, routed                      123,160                129,076
-Core insertion delay, routed                362.7 ps               370.0 ps                  380 ps
-Core clock skew, routed                     49.6 ps                44.8 ps                   60 ps
+Setup at sign-off, slow corner              +18.3 ps               +26.2 ps                 not below +18.3 ps
+Hold at sign-off                            +11.4 ps               +5.0 ps                  0 ps
+Setup, flow, worst                          +23.6 ps               +23.9 ps
+Setup, flow, sample inputs                  +24.1 ps               +98.5 ps, 1 below 100          +100 ps
+Hold, flow, fast corner and shift mode      +12.0 ps               +11.7 ps
+Port-register skew, flow, SS / TT / FF      21.0 / 21.5 / 23.2 ps  13.9 / 11.4 / 11.9 ps             28 ps
+Port-register skew, sign-off, SS / TT / FF  25.6 / 27.7 / 30.9 ps  16.0 / 16.2 / 18.4 ps                28 ps (1.2), 31.25 ps
+Clock slew at sign-off, typical corner      within 60 ps           42.9 ps                  60 ps
+Pin registers farther than 20 um            276 of 291             0 (15.6 um)           0
+Cells added, removed, moved                 n/a                    1,433, 0, 0
+Standard cells, routed                      123,160                125,764
+Core insertion delay, routed                362.7 ps               362.7 ps                  380 ps
+Core clock skew, routed                     49.6 ps                47.3 ps                   60 ps
 Global-route overflow                       1 track                0                         0
 Gated share of clk_core flops               99.85%                 99.84%                    92%
-SLVT share of cells                         12.39%                 18.61%                    32%
+SLVT share of cells                         12.39%                 16.03%                    32%
 Gain code after triggering strobe           8 cycles               9 cycles                  12 cycles
 Longest search, last sample to record       4,402                  4,403                     5,400
-Mutants caught, general and control         28 of 30, 20 of 20     28 of 30, 20 of 20        26 of 30, 14 of 20
-Line and branch coverage                    99.5%, 99.4%           99.4%, 99.2%              90%
-Static IR drop, worst rail                  1.80%                  1.93%                     2.5%
-Power by workload, ratios                   13.5%, 42.6%           14.7%, 43.3%                   18%, 48%
+Mutants caught, general and control         28 of 30, 20 of 20     28 of 30, 20 of 20               26 of 30, 14 of 20
+Line and branch coverage                    99.5%, 99.4%           99.5%, 99.4%              90%
+Static IR drop, worst rail                  1.80%                  2.04% (14.3 mV)                    2.5%
+Power by workload, ratios                   13.5%, 42.6%           14.3%, 42.8%                18%, 48%
 ==========================================  =====================  ========================  =====================
 
 Release 1.1's figures are those of runs 24 and 25 on its block of commit
-c7916c2. Release 1.2's flow figures are those of run 28 and its sign-off
-and own-check figures those of run 29, all on the block of commit c31c5cb.
-The start of that block, release 1.1's sources with the mends, closes at
-+7.6 ps where release 1.1's block closed at +23.6 ps, and SLVT cells grew
-with it, because synthesis read the bus inputs out of reach and relaxed
-the clock (run 28, section 2).
+c7916c2. Release 1.2's figures are those of run 30 on the block of commit
+d935d0a. The start of that block, release 1.1's sources with the mends,
+closes at +17.3 ps in the flow (+23.9 ps from register to register), since
+synthesis no longer relaxes the clock, and the repair aims past zero from
+the clock tree on (run 30, section 2).
 
 3. Known limitations
 ====================
 
-Release 1.2 is not signed off. The whole sign-off run with ``--record`` on
-the block of commit c31c5cb passed 27 checks, failed clocks and faults and
-left the setup goal open (run 29, section 1). The clocks check failed only
-on two rows of ``signoff/pending`` that no longer matched a miss, and the
-faults check on one fault whose expected text named the earlier start's
-overflow. Both are mended (commit 43aabd7). A run of sign-off's slack, clocks, goals
-and faults checks on the same block then passed slack, clocks and faults,
-and the setup goal stayed open.
+The whole recorded sign-off run on the block of commit d935d0a passed
+every check (SIGNOFF PASS, run 30, section 3), and every own check but
+sample-setup passed (run 30, section 4). Release 1.2 is not signed off,
+because that check misses the release's target, and the locked list of
+``signoff/pending`` takes no row of an own check.
 
 The following limitations hold.
 
-- The worst setup is +10.6 ps at sign-off, against the ECO's goal of not
-  falling below release 1.1's +18.3 ps. The ECO leaves its start's paths as
-  they are, and the start, release 1.1's sources with the two mends,
-  closes at +7.6 ps in the flow, on CFO, detector and lane paths that are
-  already SLVT (run 28, section 2).
-- Every path from a sample pin should keep +100 ps of setup. The sample
-  inputs keep +70.9 ps, with 49 of 291 paths below +100 ps, and the strobe
-  paths to the pin-stage gates +81.1 ps. Each pin input carries SLVT hold
-  cells (626 placed, 24 given back), because the outside launches a sample
-  at the mean arrival with no minimum delay. The branch balance cannot meet
-  the fast corner's lead and the slow corner's mean at once, and it gives
-  the slow corner's port skew the weight (run 28, section 3).
-- A transfer whose address phase ends while ``rst_fabric_n`` is low, or
-  within two fabric edges after it rises, is held for two cycles and
-  refused, not held until the logic leaves reset, because no register can
-  tell such a hold from a power-up state (Lovage-AGC Interface
-  Specification, section 6.3).
+- Every path from a sample pin should keep +100 ps of setup. The worst,
+  from ``smp2_data[37]``, keeps +98.5 ps by the flow, and every other path
+  +100.6 ps or more. Each pin input carries SLVT hold cells (780 placed, 43
+  given back, 281 made smaller), because the outside launches a sample at
+  the mean arrival with no minimum delay, and they keep 13 ps of hold in the
+  flow, since sign-off reads the pin inputs' hold up to 8.2 ps lower. The
+  pin inputs have +5.0 ps of hold at sign-off (run 30, section 3).
+- The release run (``signoff run --release``) was not made.
 - Power was measured only by the own power-ratios check, at the typical
-  corner (idle 8.60 mW and one link 25.26 mW against 58.32 mW of full load,
+  corner (idle 8.14 mW and one link 24.38 mW against 56.97 mW of full load,
   standard cells). ``make eco-power`` by corner and unit was not run.
-- The chains that took the new flops hold up to 497 flops, against the
+- The chains that took the new flops hold up to 496 flops, against the
   specification's 500. They use the 10% spare that the plan set for the
   chains (Lovage-AGC Plan, section 10.6).
 - Global routing of release 1.1's block, which the ECO starts from, ends
-  with four tracks of overflow on four gcell edges, so ``make check_route``
+  with two tracks of overflow on two gcell edges, so ``make check_route``
   fails on release 1.1's block. The ECO's routing ends with none.
 - The macro inputs still carry about a third of release 1.1's hold buffers,
   as in release 1.1.
@@ -136,3 +125,4 @@ The following limitations hold.
 - No top has read the views. The sample buffers have a typical-only timing
   view and no layout, so every figure through them is an estimate and the GDS
   holds them as empty cells.
+

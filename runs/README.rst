@@ -52,6 +52,7 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
 27      Release 1.2 sign-off           ECO, GDS        21.9      0.0          4.6       0           0      35,305
 28      Mended RTL, ECO again          ECO, GDS        7.6       0.0          8.2       0           0      35,666
 29      Release 1.2 sign-off, mended   ECO, GDS        7.6       0.0          8.2       0           0      35,666
+30      Power-on bus, tap buffers      ECO, GDS        23.9      0.0          11.7      0           0      35,478
 ======  =============================  ==============  ========  ===========  ========  ==========  =====  ===============
 
 2. Records
@@ -122,3 +123,7 @@ Run     Change                         Stage reached   WNS (ps)  TNS (ps)     Ho
   block.
 - 29_release_1_2_signoff_mended.rst: the recorded sign-off run and the own
   checks on that block, and CI from a clean clone.
+- 30_power_on_bus_and_tree.rst: the bus state at a power-on reset and its
+  forms, the port gates and tap buffers of the clock tree, the pin inputs'
+  hold cells and strobe repeaters, and the recorded sign-off run and own
+  checks on the resulting block.

@@ -18,20 +18,20 @@ lovage_agc,wire_length_um,884383
 lovage_agc-eco,bench_full_load_from_ns,9608
 lovage_agc-eco,bench_full_load_to_ns,11023
 lovage_agc-eco,bench_search_cycles,4403
-lovage_agc-eco,cell_area_um2,18554.6
+lovage_agc-eco,cell_area_um2,18366.3
 lovage_agc-eco,core_area_um2,55285.5
 lovage_agc-eco,die_area_um2,57364.5
-lovage_agc-eco,eco_cells_added,1290
+lovage_agc-eco,eco_cells_added,1433
 lovage_agc-eco,eco_cells_moved,0
 lovage_agc-eco,eco_cells_removed,0
-lovage_agc-eco,eco_nets_rerouted,1702
+lovage_agc-eco,eco_nets_rerouted,1887
 lovage_agc-eco,excepted_endpoints,314
 lovage_agc-eco,exceptions,13
-lovage_agc-eco,hold_slack_ns,0.006646
+lovage_agc-eco,hold_slack_ns,0.005005
 lovage_agc-eco,max_delays_ns,0.625
 lovage_agc-eco,period_ns,0.625
-lovage_agc-eco,power_mw,57.3207
-lovage_agc-eco,setup_slack_ns,0.010643
-lovage_agc-eco,synth_cells,100883
-lovage_agc-eco,timed_endpoints,102500
-lovage_agc-eco,wire_length_um,916629
+lovage_agc-eco,power_mw,56.3686
+lovage_agc-eco,setup_slack_ns,0.026234
+lovage_agc-eco,synth_cells,103819
+lovage_agc-eco,timed_endpoints,102494
+lovage_agc-eco,wire_length_um,909300
