@@ -145,6 +145,8 @@ scan-shift:
 # but not counted.
 TOGGLE_TEST  ?= idle
 TOGGLE_DIR   ?= $(CHECK_DIR)/idle_toggles
+# The traced bench takes some 20 minutes to compile, past CHECK_TIMEOUT.
+TOGGLE_BUILD_TIMEOUT ?= 2400
 TOGGLE_BENCH  = $(sort $(wildcard $(CHECK_MODEL_DIR)/*.sv)) $(sort $(wildcard $(CHECK_BENCH_DIR)/*_pkg.sv)) \
                 $(filter-out %_pkg.sv,$(sort $(wildcard $(CHECK_BENCH_DIR)/*.sv)))
 TOGGLE_RTL    = $(sort $(wildcard $(CHECK_RTL_DIR)/*_pkg.sv)) \
@@ -155,7 +157,7 @@ idle-toggles:
 	test -f $(CHECK_BENCH_DIR)/lovage_agc_tb.sv
 	printf '%s\n' $(TOGGLE_RTL) $(TOGGLE_BENCH) tests/idle_toggles.vlt tests/idle_toggles_tb.sv \
 	    > $(TOGGLE_DIR)/files.f
-	timeout $(CHECK_TIMEOUT) verilator --binary --timing --trace -Wno-fatal -j $(CHECK_THREADS) --threads 1 \
+	timeout $(TOGGLE_BUILD_TIMEOUT) verilator --binary --timing --trace -Wno-fatal -j $(CHECK_THREADS) --threads 1 \
 	    --top-module idle_toggles_tb -f $(TOGGLE_DIR)/files.f --Mdir $(TOGGLE_DIR)/obj -o sim \
 	    > $(TOGGLE_DIR)/build.log 2>&1 || { tail -20 $(TOGGLE_DIR)/build.log; exit 1; }
 	rm -f $(TOGGLE_DIR)/$(TOGGLE_TEST).vcd
