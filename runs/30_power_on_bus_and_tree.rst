@@ -239,14 +239,17 @@ reset-xcheck     PASS     seven runs on the synthesized netlist, power-up and
                           power-on runs included
 gain-table       PASS     with a latency of 9 cycles
 scan-shift       PASS     44 chains, 660 shift cycles on the routed netlist
-idle-toggles     FAIL     the bench build ran over the 900 s bound, twice
+idle-toggles     PASS     0 toggles on engine and derotator inputs
 power-ratios     PASS     idle 8.14 mW and one link 24.38 mW against 56.97 mW of
                           full load: 14.3% and 42.8%, limits 18% and 48%
 ===============  =======  ==========================================================
 
-The sample-setup miss comes from the 13 ps of hold that the pin inputs keep
-(section 3). The locked list of ``signoff/pending`` takes no row of an own
-check, so the miss is listed in the README and the release note.
+The bench build of idle-toggles ran over the 900 s bound that every own
+check shares, twice, and the check passed once its build had 2,400 s
+(commit 6232e9d). The sample-setup miss comes from the 13 ps of hold that
+the pin inputs keep (section 3). The locked list of ``signoff/pending``
+takes no row of an own check, so the miss is listed in the README and the
+release note.
 
 The equivalence jobs of both blocks (``make equivalence eco-equivalence``)
 proved release 1.1's and the ECO's synthesized and routed netlists equal to
