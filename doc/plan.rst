@@ -294,7 +294,9 @@ tester clock.
 Each reset is asserted asynchronously at its synchronizer and released through
 three stages into clk_core or two into clk_fabric. Two ordinary flops follow
 each synchronizer, so that the internal reset also asserts on a clock edge and
-is timed like any other path. Every other flop takes the internal reset
+is timed like any other path. In clk_fabric the second flop falls with the
+synchronizer's output, so the fabric logic leaves reset one edge after the
+synchronizer releases. Every other flop takes the internal reset
 synchronously, because ASAP7 has no scan flop with an asynchronous clear, and
 every clock-gate enable is forced on while its domain's reset is asserted. The
 synchronizer flops are the only flops with an asynchronous clear. They are left
