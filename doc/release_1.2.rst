@@ -37,7 +37,7 @@ cycles after ``rst_fabric_n`` rises (Lovage-AGC Interface Specification,
 sections 6.3 and 6.4).
 
 The figures of release 1.2 come from run 30, on the block that
-``make gds eco-gds THREADS=8`` builds from commit b2c0c1c, where release
+``make gds eco-gds THREADS=8`` builds from commit d935d0a, where release
 1.1's block is built from the mended RTL. Release 1.1's figures come from
 runs 24 and 25, on its block of commit c7916c2, which is rebuilt with
 ``git checkout c7916c2`` and ``make gds views THREADS=8``. Release 1.0 is
