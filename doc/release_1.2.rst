@@ -91,8 +91,8 @@ the clock tree on (run 30, section 2).
 The whole recorded sign-off run on the block of commit d935d0a passed
 every check (SIGNOFF PASS, run 30, section 3), and every own check but
 sample-setup passed (run 30, section 4). Release 1.2 is not signed off,
-because that check misses the release's target, and the locked list of
-``signoff/pending`` takes no row of an own check.
+because that check misses the release's target. The miss stands in
+``signoff/pending`` with its figure.
 
 The following limitations hold.
 

@@ -40,9 +40,8 @@ The whole recorded sign-off run on this block passed every check
 (SIGNOFF PASS, 30 passed, runs/30, section 3), the ECO's setup goal
 included. Release 1.2 is still not signed off, because the own check
 sample-setup misses the release's +100 ps by 1.5 ps on one path (+98.5 ps
-from `smp2_data[37]`). The locked list of `signoff/pending` takes no row of
-an own check, so the miss stands here and in doc/release_1.2.rst. Every
-other own check passes. Release 1.1 stays signed off on its block of commit
+from `smp2_data[37]`). The miss stands in `signoff/pending` with its
+figure. Every other own check passes. Release 1.1 stays signed off on its block of commit
 `c7916c2` (runs 24, 25).
 
 The outline is release 1.1's: a core of 278.21 x 198.72 um in a die of
